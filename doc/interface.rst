@@ -41,6 +41,10 @@ synchronised reset is asserted, and that reset asserts asynchronously with
 low, nor before the clear that follows reset has finished.
 
 Stream n is served by lane n, which owns columns 8n to 8n+7.
+``scan_in[2n+1:2n]`` and ``scan_out[2n+1:2n]`` carry the two chains of lane
+n, and ``scan_in[9:8]`` and ``scan_out[9:8]`` the two chains of the top's own
+logic. ``rst_n`` must be held high while ``scan_en`` is 1, and a reset must
+follow a scan test before mission use, because shifting can write the SRAMs.
 
 Event word
 ----------
@@ -101,14 +105,15 @@ Registers
 ================  =======  =====  ============================================
 register          address  reset  function
 ================  =======  =====  ============================================
-``SKEW_ZONE``     0x01     0      zone index (row*32 + column), 0 to 767
+``SKEW_ZONE``     0x01     0      zone index (row*32 + column), 16 bits
 ``SKEW_DATA``     0x02     none   write only: writes the 16-bit skew of zone
                                   ``SKEW_ZONE`` to the skew map, then
                                   ``SKEW_ZONE`` increments (767 wraps to 0)
 ================  =======  =====  ============================================
 
 Writes to other addresses are ignored. A ``SKEW_DATA`` write with
-``SKEW_ZONE`` above 767 is ignored and still increments. Reads are not
+``SKEW_ZONE`` above 767 writes nothing and still increments, and 65535
+wraps to 0. Reads are not
 supported; the skew map is read back by SKEW_DUMP.
 
 Skew map
@@ -134,6 +139,10 @@ Row sequence
    reads its eight histograms, computes eight new skews and writes them to
    the skew map.
 6. Read-out. The row's histograms leave on the hist port and are cleared.
+
+Every stream must deliver a row-end word in every commanded row, also
+when it has no events, because the accumulate phase does not end
+otherwise.
 
 A stream that is reset while its row is unfinished must discard the rest of
 that row. After a reset of dtof_top every TDC stream restarts at the first
@@ -165,7 +174,10 @@ For a dump, bits [7:0] are 0. Count word ``32*p + j`` (p = pixel, that is
 the column, 0 to 31, and j = 0 to 31) carries bin 2j of pixel p in bits
 [15:0] and bin 2j+1 in bits [31:16]. Dump word i is skew map word i.
 
-Each count is cleared as it is read out. ``hist_valid`` may be held 0 for
+Each count is cleared as it is read out. A reset during a read-out or a
+skew dump ends it at once, without a word carrying ``hist_last``. The
+receiver must discard the words it has taken since the last header word,
+and the counts of that row are lost. ``hist_valid`` may be held 0 for
 any number of cycles, and ``hist_ready`` may be held 0 for any time without
 loss.
 
@@ -201,17 +213,21 @@ is 0 at p = -8 or p = +8, and otherwise ``d = round(8(c - a) / D)`` with
 -32768 and 32767. The skew is unchanged when e = 0, when m = 0, or when
 D = 0 at a lag between -7 and +7.
 
-The symmetric rounding keeps a converged array from drifting: rounding d
-towards minus infinity would move the mean skew by about 1/256 bin in every
-calibration frame.
+The symmetric rounding keeps a converged array from drifting. Rounding d
+towards minus infinity would bias the refined lag by -1/32 bin, which moves
+the mean skew by about 1/288 bin per calibration frame once the template's
+one-frame lag is counted, a whole bin after some 290 calibration frames.
 
 Minimum reset pulse
 -------------------
 
-``rst_n`` must be held low for at least 4 clock cycles. The reset
-synchroniser takes two edges after ``rst_n`` rises, and the registered copies
-for the lanes and the top logic take two more, so the logic leaves reset
-together at the fourth edge after ``rst_n`` rises. The clear then starts.
+``rst_n`` must be held low for at least 4 clock cycles. The registered
+copies take the reset at the first and second edges after ``rst_n`` falls,
+the logic at the third, and the correlator registers behind the clock gate
+by the fourth at the latest, so every register is reset while ``rst_n`` is
+still low. After ``rst_n`` rises, the synchroniser releases at the second
+edge and the copies at two more, so all logic leaves reset together at the
+fourth edge after ``rst_n`` rises. The clear then starts.
 The correlator clock gate is open while a lane is in reset, so its
 registers are reset too.
 

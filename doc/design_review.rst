@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+writing it. They worked concrete cases through the plan and reported only
+faults they could show. Rows 1 to 12 are their findings, and rows 13 to 15 were
+found on a second reading of the plan. Every fix is part of the Specification
+and the Interface. Test names are testbench runs selected by ``+test=NAME``.
+Runs marked planned have not taken place yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - After reset nothing wrote the skew map, so the first row loaded unknown
+       skews. The bins, the drop count and ``ev*_ready`` went unknown, and a
+       large random skew dropped every event.
+     - serious
+     - The clear writes zero to all 512 skew map words as well as the banks.
+       Every ready stays low until it is done.
+     - ``reset_burst``, four-state simulation after reset (planned)
+   * - 2
+     - Peak exponents were kept per bank. A pixel with bins 20 to 23 at 1000,
+       3000, 2000 and 400 scaled to 250, 187, 250 and 200, so the true peak
+       became a dip and the lag moved by more than a bin.
+     - serious
+     - Every response carries the largest of the four banks' exponents for the
+       pixel.
+     - ``calibration``
+   * - 3
+     - In frames cal, normal, cal the normal frame converted and cleared the
+       sums. The second calibration frame got a zero template, a 17-way tie
+       and a 0/0 fit, and every skew drifted. A dead pixel drifted the same
+       way.
+     - serious
+     - Sums add and convert only in calibration frames, and the template is
+       valid only when non-zero. The skew stays unchanged when the largest
+       count, the largest sum or the fit denominator is zero, and it
+       saturates.
+     - ``calibration``
+   * - 4
+     - The template copy sat behind the correlator clock gate, which is closed
+       at row start and was closed in reset. The copy never loaded and the
+       gated registers never reset.
+     - serious
+     - The template copy is on the ungated clock with a load enable. The gate
+       is open while the lane is in reset.
+     - ``calibration``, ``reset_min``
+   * - 5
+     - ``rst_n`` fell in mid-cycle during a burst. A ready from a synchronously
+       reset register stayed 1 to the next edge, so a word was taken in reset
+       and lost, and a command data word in flight was later decoded as a
+       header.
+     - serious
+     - ``ev*_ready`` and ``cmd_ready`` are gated by the synchronised reset,
+       which asserts asynchronously. A reset drops a partly received packet.
+     - ``reset_burst``
+   * - 6
+     - Both sides register the lane ports, so the flow-control loop takes four
+       cycles. A two-entry skid buffer lost items or halved the rate, so one
+       lane could not take an event per cycle and a calibration row took over
+       1000 cycles.
+     - serious
+     - Credit flow control with four-entry receive buffers on every crossing
+       between top and lane.
+     - ``one_lane``, ``calibration`` (cycles per row printed)
+   * - 7
+     - A 2 ns lane output budget could not hold the clock-to-output of
+       ``sdfxtp_1`` at ss, the port buffer and the skew inside the lane with
+       0.36 ns uncertainty and 5% derate.
+     - serious
+     - About 4 ns inside the lane for outputs and 3 ns for inputs, counted
+       from the mean clock arrival.
+     - lane sign-off timing at ss (planned), flat timing across both levels
+       (planned)
+   * - 8
+     - An event at -1/32 bin lost the 15/16 that belongs in bin 0.
+     - minor
+     - Only the part outside bins 0 to 63 is dropped. The event counts as
+       dropped only when no part lies in range.
+     - ``range``
+   * - 9
+     - An event whose column belongs to another lane took another pixel's
+       skew.
+     - minor
+     - The event is dropped and counted.
+     - ``range``
+   * - 10
+     - The plan misplaced the ``addr1`` pins and the ``addr0``, ``csb0`` and
+       ``web0`` pins of the banks.
+     - minor
+     - Floorplan text corrected. The vertical arm of the cross is sized for
+       eight address bits per bank.
+     - global route congestion map of the top (planned)
+   * - 11
+     - With every event on one pair of bins, two banks carry every update, so
+       the rate is exactly the bank limit and the plan's claim of headroom was
+       false.
+     - minor
+     - Claim removed. Arbitration is work-conserving.
+     - ``bin_pair`` (rate printed)
+   * - 12
+     - 18,000 cells of 12 um2 at 50% give a core of 657 um, not 680 um.
+     - minor
+     - The outline is taken from the first synthesis.
+     - first lane synthesis and floorplan (planned)
+   * - 13
+     - A block reset in mid-row left a TDC stream one row out of step. A
+       source that was not reset delivered the rest of its old row, and that
+       row's row-end word closed the next row for its lane.
+     - serious
+     - Interface rule that after a block reset every stream discards its
+       unfinished row and restarts at the next commanded row.
+     - ``reset_rows``
+   * - 14
+     - The rounding of the parabolic fit was not specified. Floor rounding
+       biases the refined lag by -1/32 bin, which moves a converged array by
+       about 1/288 bin per calibration frame after the one-frame template lag,
+       a whole bin after some 290 calibration frames.
+     - serious
+     - Round to nearest with halves away from zero.
+     - reference model drift check (``model/drift_check.py``)
+   * - 15
+     - ``hist_valid`` was not gated by reset. If reset reached the data
+       registers before the valid register, the packetizer took a corrupted
+       word.
+     - serious
+     - ``hist_valid`` is gated by the synchronised reset like the readies.
+     - ``reset_min``, with ``rst_n`` falling while the final word is stalled
