@@ -13,3 +13,10 @@ sdc = ["flow/lane/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/lane/shift.sdc"]
+
+# the testbench runs the lane inside the whole design, with the top's SRAMs
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
