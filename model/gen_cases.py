@@ -22,12 +22,17 @@ PENDING = 0xB
 
 # A reset entry holds the trigger in [31:28], the pulse length in cycles in [22:16] and the
 # trigger's parameter in [15:0]. Condition entries ahead of it name a port in [19:16] (4 for
-# cmd) and the words that port must have taken in the segment first.
+# cmd) and the words that port must have taken in the segment first. For AFTER_COUNTS the
+# parameter is a delay in cycles after the conditions are met.
 AFTER_COUNTS = 1
 STALLED_LAST = 2
 RANDOM_TIME = 3
 
 PORT_COMMAND = 4
+
+# Lane skew updates come 64 cycles apart in the calibrate phase. This delay after the last
+# row-end word puts the reset between the updates of pixels 2 and 3, about 30 cycles from each.
+CALIBRATION_RESET_DELAY = 290
 
 
 def row_start(row, first=False, calibration=False):
@@ -201,11 +206,14 @@ def one_lane():
 def bin_pair():
     case = Case("bin_pair", 13)
     generator = case.random
-    lanes = []
-    for lane in range(LANES):
-        columns = list(lane_columns(lane))
-        lanes.append([event_word(generator.choice(columns), 30 * 16 + generator.randrange(1, 16)) for _ in range(500)])
-    case.row(row_start(7, True), lanes)
+
+    # bins 30 and 31 load banks 2 and 3, then bins 28 and 29 load banks 0 and 1
+    for row, low_bin in ((7, 30), (8, 28)):
+        lanes = []
+        for lane in range(LANES):
+            columns = list(lane_columns(lane))
+            lanes.append([event_word(generator.choice(columns), low_bin * 16 + generator.randrange(1, 16)) for _ in range(500)])
+        case.row(row_start(row, row == 7), lanes)
     return case
 
 
@@ -301,6 +309,25 @@ def calibration():
     case.row(row_start(6, True, True), lanes)
     lanes = [[event_word(8 * lane + 3, 29 * 16)] for lane in range(LANES)]
     case.row(row_start(7, True, True), lanes)
+    case.command(SKEW_DUMP)
+
+    # a late pulse puts the template's peak in the upper beats, and the next frame
+    # calibrates pixels that sit up to three bins either side of it
+    late = [generator.uniform(-0.5, 0.5) for _ in range(COLUMNS)]
+    case.row(row_start(10, True, True), flood_events(generator, late, 256, 48.0, 1.0, 0.05))
+    offsets = [late[column] + (-3.0, -2.2, -1.4, -0.6, 0.6, 1.4, 2.2, 3.0)[column % 8] for column in range(COLUMNS)]
+    case.row(row_start(11, True, True), flood_events(generator, offsets, 256, 48.0, 1.0, 0.05))
+    case.command(SKEW_DUMP)
+
+    # reset while the lanes calibrate, after pixel 2 of each lane has its new skew
+    case.interrupted_row(row_start(12, True, True), flood_events(generator, offsets, 256, 48.0, 1.0, 0.05))
+    conditions = [(lane, case.accepted(lane)) for lane in range(LANES)]
+    case.reset(AFTER_COUNTS, 4, CALIBRATION_RESET_DELAY, conditions=conditions)
+
+    # every skew is zero again after the clear
+    lanes = [[event_word(column, generator.randrange(40 * 16, 56 * 16)) for column in lane_columns(lane) for _ in range(6)]
+             for lane in range(LANES)]
+    case.row(row_start(12, True), lanes)
     case.command(SKEW_DUMP)
     return case
 

@@ -81,6 +81,7 @@ module dtof_tb;
     string rate_name;
     int    rate_floor;
     int    calibration_limit;
+    int    share_band;
 
     // case files
     logic [19:0] command_list [COMMAND_DEPTH];
@@ -105,6 +106,7 @@ module dtof_tb;
     logic        pending_known;
     logic [31:0] pending_word;
     int          random_target;
+    int          counted_cycles;
 
     // reset control, shared with the reset process
     logic hist_ready_main;
@@ -153,6 +155,11 @@ module dtof_tb;
     logic waiting_header;
     longint calibration_cycles;
     int   calibration_rows;
+
+    // arbitration share
+    int   row_taken [LANES];
+    int   share_spread;
+    logic share_reported;
 
     assign hist_ready = hist_ready_main | hist_ready_force;
 
@@ -259,6 +266,7 @@ module dtof_tb;
             segment_parameter = int'(expect_list[index][15:0]);
         end
         random_target = 0;
+        counted_cycles = 0;
         if (segment_trigger == TRIGGER_RANDOM)
             random_target = int'($urandom % segment_parameter);
     endtask
@@ -319,6 +327,8 @@ module dtof_tb;
                                        calibration_cycles / calibration_rows, calibration_limit));
             end
         end
+        if (share_band > 0)
+            $display("largest spread of accepted events between streams: %0d", share_spread);
         if (errors == 0)
             $display("BENCH PASS");
         else
@@ -344,12 +354,22 @@ module dtof_tb;
         rate_name = "";
         rate_floor = 0;
         calibration_limit = 0;
+        share_band = 0;
         stall_test = 1'b0;
         case (test)
             "workload": rate_name = "events_per_kcycle";
-            "one_lane", "bin_pair", "same_bin": begin
+            "one_lane": begin
                 rate_name = {test, "_events_per_kcycle"};
                 rate_floor = 900;
+            end
+
+            // Every stream targets the same banks, so round-robin keeps their grants within
+            // one. A stream holds at most 16 events between its port and a bank arbiter, so
+            // the accepted counts of the streams stay within 17.
+            "bin_pair", "same_bin": begin
+                rate_name = {test, "_events_per_kcycle"};
+                rate_floor = 900;
+                share_band = 17;
             end
             "calibration": begin
                 for (int lane = 0; lane < LANES; lane++)
@@ -445,6 +465,10 @@ module dtof_tb;
         waiting_header = 1'b0;
         calibration_cycles = 0;
         calibration_rows = 0;
+        for (int lane = 0; lane < LANES; lane++)
+            row_taken[lane] = 0;
+        share_spread = 0;
+        share_reported = 1'b0;
         reset_request = 1'b0;
         reset_length = 4;
         reset_stalled = 1'b0;
@@ -540,6 +564,9 @@ module dtof_tb;
             accumulating = 1'b0;
             row_events = 0;
             row_ends = 0;
+            for (int lane = 0; lane < LANES; lane++)
+                row_taken[lane] = 0;
+            share_reported = 1'b0;
         end else if (word[15:12] == 4'h2) begin
             expect_data = 1'b1;
         end else if (word[15:12] == 4'h3) begin
@@ -564,6 +591,28 @@ module dtof_tb;
             end
         end else begin
             row_events = row_events + 1;
+            row_taken[lane] = row_taken[lane] + 1;
+        end
+    endtask
+
+    // the spread only counts while every stream still offers events of the row
+    task automatic check_share();
+        int least;
+        int most;
+        least = row_taken[0];
+        most = row_taken[0];
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (!row_open[lane] || event_kind(lane) != KIND_WORD || event_entry(lane, event_index[lane])[0])
+                return;
+            least = row_taken[lane] < least ? row_taken[lane] : least;
+            most = row_taken[lane] > most ? row_taken[lane] : most;
+        end
+        if (most - least > share_spread)
+            share_spread = most - least;
+        if (most - least > share_band && !share_reported) begin
+            share_reported = 1'b1;
+            complain($sformatf("streams took %0d to %0d events of the row, a spread above %0d",
+                               least, most, share_band));
         end
     endtask
 
@@ -668,13 +717,18 @@ module dtof_tb;
                     last_progress = cycle;
                 end
             end
+            if (share_band > 0)
+                check_share();
 
             // reset triggers
             if (!reset_request) begin
                 if (segment_trigger == TRIGGER_COUNTS && at_marker() && conditions_met()) begin
-                    reset_request <= 1'b1;
-                    reset_length <= segment_length;
-                    reset_stalled <= 1'b0;
+                    if (counted_cycles >= segment_parameter) begin
+                        reset_request <= 1'b1;
+                        reset_length <= segment_length;
+                        reset_stalled <= 1'b0;
+                    end
+                    counted_cycles = counted_cycles + 1;
                 end
                 if (segment_trigger == TRIGGER_STALLED && at_marker() && hist_valid && !hist_ready) begin
                     if (!pending_checked && pending_known) begin
