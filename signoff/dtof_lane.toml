@@ -20,3 +20,21 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+# lane port budgets, the project's own: an input keeps 3.0 ns inside the lane
+# and an output 4.0 ns, counted from the mean clock arrival
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 8.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 47.0]
+output_ns = [0.0, 46.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20

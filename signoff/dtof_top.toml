@@ -6,6 +6,57 @@ synth = "build/flow/top/results/sky130hd/dtof_top/base/1_2_yosys.v"
 odb = "build/flow/top/results/sky130hd/dtof_top/base/6_final.odb"
 gds = "build/flow/top/results/sky130hd/dtof_top/base/6_final.gds"
 
+# Budgets in shift mode and of the scan ports are the project's own. The
+# functional ports keep their mission budgets in shift, and the scan ports
+# take half the period.
+[[timing.port]]
+name = "ev*"
+modes = ["shift"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "hist_*"
+modes = ["shift"]
+input_ns = [0.0, 6.6]
+output_ns = [0.0, 6.6]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "clk"
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "rst_n"
+driver = "sky130_fd_sc_hd__buf_2"
+
 [[mode]]
 name = "func"
 sdc = ["flow/top/func.sdc"]

@@ -1,0 +1,2 @@
+# supplies of the cells added since the grid was built
+global_connect

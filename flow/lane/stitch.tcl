@@ -1,0 +1,3 @@
+source $::env(COMMON_FLOW)/scan.tcl
+
+scan_stitch $::env(SCAN_CHAINS)

@@ -1,0 +1,68 @@
+export DESIGN_NAME = dtof_top
+export DESIGN_NICKNAME = dtof_top
+export PLATFORM = sky130hd
+
+export TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export COMMON_FLOW := $(abspath $(TOP_FLOW)/../common)
+PROJECT_ROOT := $(abspath $(TOP_FLOW)/../..)
+CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+
+# views
+export SRAM_VIEWS ?= $(PROJECT_ROOT)/build/flow/top/views
+export LANE_RESULTS ?= $(PROJECT_ROOT)/build/flow/lane/results/sky130hd/dtof_lane/base
+export LANE_VIEWS ?= $(PROJECT_ROOT)/build/views
+SRAMS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LIBS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/$(sram).lib)
+
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/$(sram).lef) $(LANE_RESULTS)/dtof_lane.lef
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(LANE_VIEWS)/dtof_lane_typical.lib
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_KIT)/gds/$(sram).gds) $(LANE_RESULTS)/6_final.gds
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS) $(LANE_VIEWS)/dtof_lane_slow.lib
+export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS) $(LANE_VIEWS)/dtof_lane_fast.lib
+export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/rc.tcl
+export SDC_FILE = $(TOP_FLOW)/flow.sdc
+
+# synthesis
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_AREA = 1
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/keep.tcl
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
+export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
+export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
+export POST_TAPCELL_TCL = $(TOP_FLOW)/capture.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/supply_pins.tcl
+export SCAN_CHAINS = 2
+
+# placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(COMMON_FLOW)/padding.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/supply.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(COMMON_FLOW)/padding.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
+export FLOW_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.05
+
+# routing
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met5
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/antenna.tcl
+export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
