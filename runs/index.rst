@@ -1,0 +1,25 @@
+Runs
+====
+
+Every run of the flow that decided something is listed here, failed ones
+too. Slack is at the slow corner (ss_100C_1v60 with maximum RC), hold at the
+fast corner, in the func mode, unless the record says otherwise. Area is the
+die area. Figures that rest on the SRAMs' typical-only Liberty are
+estimates.
+
+=======  ======  ==================  =============  ========  =========  ==========  =========  ==========  ==============
+run      level   stage reached       RTL commit     WNS (ns)  TNS (ns)   hold (ns)   overflow   DRC         die (um2)
+=======  ======  ==================  =============  ========  =========  ==========  =========  ==========  ==============
+lane-1   lane    GDS, sign-off       0acb0d2 (*)    +0.101    0          +0.038      0          0 router    394,786
+                 timing and layout
+lane-2   lane    GDS                 0acb0d2        +1.02     0          not run     0          not run     391,375
+                                                    (placed)
+top-1    top     global route        d639aa1        -0.12     -2.68      not run     93,851     not run     4,277,718
+                 (congested)                        (placed)
+=======  ======  ==================  =============  ========  =========  ==========  =========  ==========  ==============
+
+(*) lane-1 ran on the lane RTL as it stood just before that commit; lane-2
+on the committed RTL.
+
+Records: lane-1 and lane-2 in lane.rst, top-1 in top.rst. Pictures:
+lane_final.png (lane-2, routed) and top_place.png (top-1, placed).

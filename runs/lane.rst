@@ -1,0 +1,66 @@
+Lane partition runs
+===================
+
+lane-1
+------
+
+The first full pass of dtof_lane, on the lane RTL as it stood at the end of
+its first timing rework, with 17 lags. Synthesis gave 14,325 cells before
+scan. The core was sized from that area at 50% and came out at 628.32 um on
+a side, with every signal pin on the east edge and two scan chains of 1,365
+flops. The lane routed with no router violation and no antenna violation.
+
+The sign-off command then ran its layout and timing groups on the routed
+database. Every mode and corner met setup and hold, and the static drop was
+far inside the lane's 1.0% share:
+
+=========================================  ===========
+figure                                     value
+=========================================  ===========
+setup slack, func and shift, ss             +0.101 ns
+hold slack, func and shift, ff              +0.038 ns
+clock latency at ss (mean)                  2.75 ns
+clock skew                                  0.25 ns
+port skew                                   0.10 ns
+power (testbench workload, tt)              15.4 mW
+static IR drop                              0.009%
+utilization (cells, taps over core)         54.9%
+=========================================  ===========
+
+Two items of the electrical check failed::
+
+    slew/func/ss_100C_1v60 36 pins over; worst u_correlator/_31459_/Y 2.413 ns (at most 1.497)
+    port_buffers 2 ports meet logic with no buffer or pad between: scan_in[0], scan_out[0]
+
+The slew misses sit on high-fanout nets of the correlator, which the flow's
+repair did not split at the slow corner. The two scan ports are joined to
+the first and last flop of chain 0 without a port buffer, because the chain
+is stitched after the flow has buffered the ports. Both are open.
+
+lane-2
+------
+
+The committed lane RTL, with the same flow. Placement gave 24,052 cells
+without taps (2,727 scan flops, 770 buffers) and 5,060 taps on a 625.60 um
+square at 50.0% starting utilization. Worst setup slack after placement, at
+ss with ideal clocks, was +1.02 ns, on the ev_valid input into the event
+buffer count; the worst register-to-register path, +3.44 ns, is the 8 x 8
+multiply of the correlator.
+
+The run reached GDS. Global routing had no overflow (42.6% of the routing
+resource used), detailed routing ended with no violation and the antenna
+check found nothing. The flow's own report at the finish gives a worst
+setup slack of +0.18 ns across its two corners. The floorplan and scan
+check passed::
+
+    [INFO FLW-0920] outline 625.60 um, starting utilization 50.0%, 209 signal pins, chains 1363 1364
+
+and failed as it should on a copy of the settings with CORE_UTILIZATION at
+60::
+
+    FAIL CORE_UTILIZATION is 60, not 50
+    [ERROR FLW-0921] floorplan and scan plan check failed
+
+The sign-off command's full run on lane-2 was started for this record and
+had not finished when it was written, so no sign-off figure of lane-2 is
+given here.
