@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in
-writing it. They worked concrete cases through the plan and reported only
-faults they could show. Rows 1 to 12 are their findings, and rows 13 to 15 were
-found on a second reading of the plan. Every fix is part of the Specification
+The plan was reviewed before design work by working concrete cases through
+it, and only faults that a failing case could show were kept. Rows 1 to 12
+come from the first review, and rows 13 to 15 from a second reading of the
+plan. Every fix is part of the Specification
 and the Interface. Test names are testbench runs selected by ``+test=NAME``.
 Runs marked planned have not taken place yet.
 
@@ -24,7 +24,7 @@ Runs marked planned have not taken place yet.
      - serious
      - The clear writes zero to all 512 skew map words as well as the banks.
        Every ready stays low until it is done.
-     - ``reset_burst``, four-state simulation after reset (planned)
+     - ``reset_burst``, four-state simulation after reset (tests/xprop)
    * - 2
      - Peak exponents were kept per bank. A pixel with bins 20 to 23 at 1000,
        3000, 2000 and 400 scaled to 250, 187, 250 and 200, so the true peak
@@ -77,8 +77,8 @@ Runs marked planned have not taken place yet.
      - serious
      - About 4 ns inside the lane for outputs and 3 ns for inputs, counted
        from the mean clock arrival.
-     - lane sign-off timing at ss (planned), flat timing across both levels
-       (planned)
+     - lane sign-off timing at ss (run lane-1: setup +0.101 ns), flat
+       timing across both levels (planned)
    * - 8
      - An event at -1/32 bin lost the 15/16 that belongs in bin 0.
      - minor
@@ -97,7 +97,7 @@ Runs marked planned have not taken place yet.
      - minor
      - Floorplan text corrected. The vertical arm of the cross is sized for
        eight address bits per bank.
-     - global route congestion map of the top (planned)
+     - global route congestion of the top (run top-1: overflow open)
    * - 11
      - With every event on one pair of bins, two banks carry every update, so
        the rate is exactly the bank limit and the plan's claim of headroom was
@@ -109,7 +109,7 @@ Runs marked planned have not taken place yet.
      - 18,000 cells of 12 um2 at 50% give a core of 657 um, not 680 um.
      - minor
      - The outline is taken from the first synthesis.
-     - first lane synthesis and floorplan (planned)
+     - first lane synthesis and floorplan (runs lane-1 and lane-2)
    * - 13
      - A block reset in mid-row left a TDC stream one row out of step. A
        source that was not reset delivered the rest of its old row, and that

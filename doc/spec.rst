@@ -458,8 +458,10 @@ Lane
 The lane outline is square at 50% starting utilization. At 18,000 cells of
 about 12 um2 the core is sqrt(18,000 x 12 / 0.5) = 657 um on a side. With a
 margin of about 11.5 um on each side for the port buffers and pin access, the
-planned outline is 680 um. The outline will be recomputed from the cell area of
-the first synthesis. The lane routes on met1 to met4.
+planned outline was 680 um. The first synthesis gave 14,325 cells before scan,
+and the outline was sized from the synthesized and scan cell area at 50%,
+which gives a square of 625.6 um, a whole number of 2.72 um rows (run
+lane-2). The lane routes on met1 to met4.
 
 A lane has 209 signal pins, all on the edge that faces the centre column. The
 event ports lie at the end away from the banks, the crossbar ports (``upd*``,
@@ -505,8 +507,9 @@ event slices, two write strips, horizontal arm     402.6
 die height                                         1867.5
 =================================================  ============
 
-These sizes are planned from the estimated lane outline and will be replaced
-by the sizes from the first synthesis of both levels.
+These sizes were planned from the estimated lane outline. With the 625.6 um
+lane and the top's synthesized area the die is 2386.48 x 1792.48 um (run
+top-1).
 
 Bank cluster
 ~~~~~~~~~~~~
