@@ -209,7 +209,7 @@ Let p be the lowest lag with the largest C, and a = C[p-1], m = C[p],
 c = C[p+1]. The refined lag in sixteenths of a bin is ``16p + d``, where d
 is 0 at p = -8 or p = +8, and otherwise ``d = round(8(c - a) / D)`` with
 ``D = 2m - a - c``, rounded to nearest with halves away from zero
-(|d| is at most 8). The new skew is ``s + 2(16p + d)``, saturated to
+(the magnitude of d is at most 8). The new skew is ``s + 2(16p + d)``, saturated to
 -32768 and 32767. The skew is unchanged when e = 0, when m = 0, or when
 D = 0 at a lag between -7 and +7.
 

@@ -12,8 +12,8 @@ run      level   stage reached       RTL commit     WNS (ns)  TNS (ns)   hold (n
 =======  ======  ==================  =============  ========  =========  ==========  =========  ==========  ==============
 lane-1   lane    GDS, sign-off       0acb0d2 (*)    +0.101    0          +0.038      0          0 router    394,786
                  timing and layout
-lane-2   lane    GDS                 0acb0d2        +1.02     0          not run     0          not run     391,375
-                                                    (placed)
+lane-2   lane    GDS, whole          0acb0d2        +0.106    0          +0.028      0          0           391,375
+                 sign-off run
 top-1    top     global route        d639aa1        -0.12     -2.68      not run     93,851     not run     4,277,718
                  (congested)                        (placed)
 =======  ======  ==================  =============  ========  =========  ==========  =========  ==========  ==============

@@ -61,6 +61,38 @@ and failed as it should on a copy of the settings with CORE_UTILIZATION at
     FAIL CORE_UTILIZATION is 60, not 50
     [ERROR FLW-0921] floorplan and scan plan check failed
 
-The sign-off command's full run on lane-2 was started for this record and
-had not finished when it was written, so no sign-off figure of lane-2 is
-given here.
+The sign-off command's whole run on lane-2 (``signoff run
+signoff/dtof_lane.toml --record``) passed 25 checks, among them bench,
+gatesim, coverage, mutants, size, equiv, structure, crossings, placement,
+grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack,
+clocks, electrical, sdc, constrained and exceptions. Its figures are in
+runs/signoff.csv:
+
+=========================================  ===========
+figure                                     value
+=========================================  ===========
+setup slack, func and shift, ss             +0.106 ns
+hold slack, func and shift, ff              +0.028 ns
+clock latency at ss (mean)                  2.82 ns
+clock skew                                  0.19 ns
+port skew                                   0.07 ns
+clock slew at tt                            75 ps
+power (testbench workload, tt)              15.2 mW
+static IR drop                              0.009%
+utilization (cells, taps over core)         54.9%
+synthesized cells (logic cells)             24,087 (23,274)
+=========================================  ===========
+
+The electrical misses of lane-1 are gone. Port buffers are now placed on
+the scan ports explicitly, and SLEW_MARGIN 30 with CAP_MARGIN 20 made the
+repair split the correlator's high-fanout nets. One check failed::
+
+    FAIL  rtl          4 of 5 items passed, 221 s
+            fail registers: 44 of 2730 registers' next states differ from the RTL: u_peak_finder.copy[1][0], ...
+
+The RTL's ``u_peak_finder.copy[0]`` has no partner in the netlist and
+``copy[1]`` differs, while the final netlist is proved equal to the
+synthesized one and every testbench run passes on both netlists. The cause
+has not been found, so the item stays open in signoff/pending. Note also
+that the static drop is small because the lane is fed over every met4 pin,
+as a partition is; the top's drop is the figure that counts.

@@ -38,3 +38,14 @@ input_ns = [0.0, 47.0]
 output_ns = [0.0, 46.0]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches two chains after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["ev_data[0]"]
+reason = "row-end words are not sent to a lane, so bit 0 of an event word is always 0"

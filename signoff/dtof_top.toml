@@ -76,3 +76,9 @@ name = "dtof_lane"
 lef = "build/flow/lane/results/sky130hd/dtof_lane/base/dtof_lane.lef"
 gds = "build/flow/lane/results/sky130hd/dtof_lane/base/6_final.gds"
 lib = { slow = "build/views/dtof_lane_slow.lib", fast = "build/views/dtof_lane_fast.lib", typical = "build/views/dtof_lane_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches the top's two chains after placement"
