@@ -22,4 +22,5 @@ top-1    top     global route        d639aa1        -0.12     -2.68      not run
 on the committed RTL.
 
 Records: lane-1 and lane-2 in lane.rst, top-1 in top.rst. Pictures:
-lane_final.png (lane-2, routed) and top_place.png (top-1, placed).
+lane_place.png (lane-2, placed), lane_final.png (lane-2, routed) and
+top_place.png (top-1, placed).
