@@ -9,6 +9,10 @@ VIEWS := $(BUILD)/views
 CLEAN_DIRS += $(BUILD)/flow/lane $(BUILD)/signoff/dtof_lane $(BUILD)/signoff/dtof_lane.early \
               $(wildcard $(VIEWS)/dtof_lane_*.lib)
 
+# Sources keep the date at which their content was first seen, so that a fresh
+# checkout reruns only the stages whose inputs changed.
+$(shell python3 $(ROOT)/flow/common/content_dates.py $(ROOT) $(BUILD)/content_dates.json rtl flow)
+
 # lane partition
 LANE_CONFIG ?= $(ROOT)/flow/lane/config.mk
 LANE_CORES := 8
