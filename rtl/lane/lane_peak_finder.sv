@@ -34,7 +34,7 @@ module lane_peak_finder #(
 
     state_t      state;
     logic [2:0]  pixel;
-    logic [21:0] copy [17];
+    logic [16:0][21:0] copy;
     logic [4:0]  index;
     logic        better;
 
