@@ -463,11 +463,16 @@ and the outline was sized from the synthesized and scan cell area at 50%,
 which gives a square of 625.6 um, a whole number of 2.72 um rows (run
 lane-2). The lane routes on met1 to met4.
 
-A lane has 209 signal pins, all on the edge that faces the centre column. The
-event ports lie at the end away from the banks, the crossbar ports (``upd*``,
-``rd``, ``rsp``, ``skew_*``, ``tpl``, ``ctl``, ``sts`` and the credits) at the
-end nearer the banks, and ``clk`` and ``rst_n`` between them. The mirrored
-placements bring every lane's crossbar ports toward the bank cluster.
+A lane has 209 signal pins. The crossbar ports (``upd*``, ``rd``, ``rsp``,
+``skew_*``, ``tpl``, ``ctl``, ``sts`` and the credits) lie on the south edge
+of the R0 outline at its east end, on met2 three tracks apart. The event
+ports, then ``clk``, ``rst_n``, ``lane_id`` and the scan ports, lie on the
+east edge at its north end, on met3 two tracks apart. In each of the four
+placements the crossbar corner faces the band between a pair of lanes, next
+to the bank cluster, so the 182 crossbar nets leave the lane into open
+placement area. With every pin on the inner edge, as first planned, the
+crossbar ports of ``u_lane3`` and ``u_lane2`` faced a bank across a 30 um
+plain channel, which cannot carry them (run top-1).
 
 Die
 ~~~

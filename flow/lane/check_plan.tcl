@@ -39,28 +39,27 @@ set utilization [expr {100 * $cell_area / [$core dx] / [$core dy]}]
 require {abs($utilization - 50) <= 1} [format "starting utilization is %.1f%%" $utilization]
 
 # pin sides
-set east {}
 set groups {event {} middle {} crossbar {}}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ne "SIGNAL"} continue
     set name [$bterm getName]
     set box [$bterm getBBox]
     set layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
-    require {[$box xMax] == [$die xMax]} "pin $name is not on the east edge"
     require {[$layer getRoutingLevel] <= [level met4]} "pin $name is on [$layer getName]"
-    if {[string match ev_* $name]} {
-        dict lappend groups event [$box yMin]
-    } elseif {[regexp {^(clk|rst_n|lane_id|scan_)} $name]} {
-        dict lappend groups middle [$box yMin]
+    if {[regexp {^(ev_|clk$|rst_n$|lane_id|scan_)} $name]} {
+        require {[$box xMax] == [$die xMax]} "pin $name is not on the east edge"
+        dict lappend groups [expr {[string match ev_* $name] ? "event" : "middle"}] [$box yMin]
     } else {
-        dict lappend groups crossbar [$box yMin]
+        require {[$box yMin] == [$die yMin]} "pin $name is not on the south edge"
+        dict lappend groups crossbar [$box xMin]
     }
 }
 set event [dict get $groups event]
 set middle [dict get $groups middle]
 set crossbar [dict get $groups crossbar]
 require {[tcl::mathfunc::min {*}$event] > [tcl::mathfunc::max {*}$middle]} "event pins are not at the north end"
-require {[tcl::mathfunc::min {*}$middle] > [tcl::mathfunc::max {*}$crossbar]} "crossbar pins are not at the south end"
+require {[tcl::mathfunc::min {*}$middle] > [$die yMax] / 2} "clock, reset and scan pins are not in the north half"
+require {[tcl::mathfunc::min {*}$crossbar] > [$die xMax] / 2} "crossbar pins are not in the east half"
 
 # routing layers
 require {$::env(MIN_ROUTING_LAYER) eq "met1"} "MIN_ROUTING_LAYER is $::env(MIN_ROUTING_LAYER)"

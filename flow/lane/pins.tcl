@@ -1,6 +1,8 @@
-# Every signal pin is on the east edge, which faces the centre column in the
-# R0 placement. The crossbar ports sit at the south end, nearer the banks,
-# the event ports at the north end, and clock, reset and scan in between.
+# The crossbar ports sit on the south edge at its east end. In every one of
+# the four placements that corner faces the open band between a pair of lanes
+# next to the bank cluster, and never the plain channel along a bank. The
+# event ports sit at the north end of the east edge, with clock, reset and
+# scan just below them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -25,29 +27,27 @@ proc ports_matching {patterns} {
     return $names
 }
 
-# two met3 tracks a pin
-set track 0.68
-set pitch [expr {2 * $track}]
-proc place_group {names first pitch east} {
-    set y $first
-    foreach name $names {
-        place_pin -pin_name $name -layer met3 -location [list $east $y] \
-            -pin_size {0.8 0.3} -force_to_die_boundary
-        set y [expr {$y + $pitch}]
-    }
+# crossbar: met2 pins three tracks apart, westward from the south-east corner
+set track 0.46
+set pitch [expr {3 * $track}]
+set x [expr {floor(($east - 10.0) / $track) * $track - $track / 2}]
+foreach name [ports_matching $crossbar] {
+    place_pin -pin_name $name -layer met2 -location [list $x 0.0] \
+        -pin_size {0.28 0.8} -force_to_die_boundary
+    set x [expr {$x - $pitch}]
 }
 
-set south [ports_matching $crossbar]
-set centre [ports_matching $middle]
-set north [ports_matching $event]
-set first [expr {ceil(10.0 / $track) * $track + $track / 2}]
-place_group $south $first $pitch $east
-set first [expr {round(($height / 2 - [llength $centre] * $pitch / 2) / $track) * $track + $track / 2}]
-place_group $centre $first $pitch $east
-set first [expr {round(($height - 10.0 - [llength $north] * $pitch) / $track) * $track + $track / 2}]
-place_group $north $first $pitch $east
+# events, then clock, reset and scan: met3 pins two tracks apart, southward from the north-east corner
+set track 0.68
+set pitch [expr {2 * $track}]
+set y [expr {floor(($height - 10.0) / $track) * $track - $track / 2}]
+foreach name [ports_matching [concat $event $middle]] {
+    place_pin -pin_name $name -layer met3 -location [list $east $y] \
+        -pin_size {0.8 0.3} -force_to_die_boundary
+    set y [expr {$y - $pitch}]
+}
 
-set placed [llength [concat $south $centre $north]]
+set placed [llength [ports_matching [concat $crossbar $event $middle]]]
 set signals [llength [ports_matching *]]
 if {$placed != $signals} {
     utl::error FLW 904 "pin plan places $placed of $signals signal ports"
