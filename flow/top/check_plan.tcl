@@ -249,22 +249,22 @@ if {[catch {
         check feeds_$net_name [expr {$west > 0 && $east > 0 && abs($west - $east) <= 8}] "$west west, $east east"
     }
 
-    # scan: two lane chains for each lane, two chains through the top's own flops
-    for {set lane 0} {$lane < 4} {incr lane} {
-        for {set bit 0} {$bit < 2} {incr bit} {
-            set chain [expr {2 * $lane + $bit}]
-            set head [reach [[$block findBTerm "scan_in\[$chain\]"] getNet]]
-            set tail [reach [[[dict get $macros u_lane$lane] findITerm "scan_out\[$bit\]"] getNet]]
-            check scan_$chain [expr {"u_lane$lane/scan_in\[$bit\]" in $head && "scan_out\[$chain\]" in $tail}] \
-                "scan_in\[$chain\] reaches [lrange $head 0 2], u_lane$lane/scan_out\[$bit\] reaches [lrange $tail 0 2]"
-        }
+    # scan: ten chains from scan_in to scan_out, each lane chain behind a run of top flops
+    set lane_db [odb::dbDatabase_create]
+    odb::read_db $lane_db $::env(LANE_RESULTS)/3_place.odb
+    set lane_flops 0
+    foreach inst [[[$lane_db getChip] getBlock] getInsts] {
+        if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { incr lane_flops }
     }
+    odb::dbDatabase_destroy $lane_db
     set flops {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { lappend flops [$inst getName] }
     }
     set on_chain {}
-    foreach chain {8 9} {
+    set lengths {}
+    for {set chain 0} {$chain < 10} {incr chain} {
+        set lane_pin [expr {$chain < 8 ? "u_lane[expr {$chain / 2}]/scan_in\[[expr {$chain % 2}]\]" : ""}]
         set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
         set length 0
         set last ""
@@ -272,7 +272,15 @@ if {[catch {
         while {$length <= [llength $flops]} {
             set loads [reach $net]
             set next [lsearch -all -inline -glob $loads */SCD]
-            if {[llength $next] == 0 && "scan_out\[$chain\]" in $loads} { set ended 1; break }
+            if {$lane_pin ne "" && [llength $next] == 0 && $lane_pin in $loads} {
+                set lane [dict get $macros [file dirname $lane_pin]]
+                set net [[$lane findITerm "scan_out\[[expr {$chain % 2}]\]"] getNet]
+                set loads [reach $net]
+                set ended [expr {"scan_out\[$chain\]" in $loads}]
+                set length [expr {$length + ($lane_flops + $chain % 2) / 2}]
+                break
+            }
+            if {$lane_pin eq "" && [llength $next] == 0 && "scan_out\[$chain\]" in $loads} { set ended 1; break }
             if {[llength $next] != 1} break
             set last [file dirname [lindex $next 0]]
             lappend on_chain $last
@@ -280,11 +288,13 @@ if {[catch {
             set net [[[$block findInst $last] findITerm Q] getNet]
         }
         lappend lengths $length
-        check scan_$chain [expr {$ended && ![string match *u_reset_sync*stage1* $last]}] "$length flops, last $last"
+        check scan_$chain [expr {$ended && ![string match *u_reset_sync*stage1* $last]}] "$length flops, last top flop $last"
     }
     check scan_cover [expr {[llength [lsort -unique $on_chain]] == [llength $flops]}] \
-        "[llength [lsort -unique $on_chain]] of [llength $flops] scan flops on the top chains"
-    check scan_balance [expr {abs([lindex $lengths 0] - [lindex $lengths 1]) <= 1}] "chains of $lengths flops"
+        "[llength [lsort -unique $on_chain]] of [llength $flops] top scan flops on the chains"
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    check scan_balance [expr {$longest - $shortest <= 10}] "chains of $shortest to $longest flops"
 } message]} {
     puts "FAIL  check_plan could not run: $message"
     exit 1
