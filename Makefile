@@ -103,6 +103,7 @@ lane-views: lane-finish
 
 -include flow/top/top.mk
 include ci.mk
+include signoff.mk
 
 clean:
 	rm -rf $(CLEAN_DIRS)
