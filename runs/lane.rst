@@ -96,3 +96,52 @@ synthesized one and every testbench run passes on both netlists. The cause
 has not been found, so the item stays open in signoff/pending. Note also
 that the static drop is small because the lane is fed over every met4 pin,
 as a partition is; the top's drop is the figure that counts.
+
+lane-3
+------
+
+The lane RTL of commit 8d61516, in which the peak finder's lag copies are a
+packed vector, with the pin plan of commit 8d69d3e. The ``rtl`` miss of
+lane-2 came from the unpacked copy array, which synthesis read as a memory
+and widened, so that the names of entries 1 and 16 collided in the netlist.
+As a packed vector every entry keeps its own name. The crossbar ports moved
+to the south edge at its east end, because in the first top run the
+southern lanes' crossbar ports faced a bank across a 30 um plain channel.
+
+Synthesis gave 24,785 cells (23,935 logic cells) where lane-2 had 24,087,
+for the same cell area: the copies' input multiplexers are now mapped to
+NAND gates. The outline stayed 625.60 um at 50.0% starting utilization::
+
+    [INFO FLW-0920] outline 625.60 um, starting utilization 50.0%, 209 signal pins, chains 1363 1364
+
+Placement met timing with ideal clocks (+0.78 ns at ss). Global routing
+used 44.1% of the resource with no overflow, and detailed routing ended
+with no violation and no antenna violation. The whole sign-off run passed::
+
+    SIGNOFF PASS dtof_lane: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+=========================================  ===========  ===========
+figure                                     lane-2       lane-3
+=========================================  ===========  ===========
+setup slack, func and shift, ss             +0.106 ns    +0.075 ns
+hold slack, func and shift, ff              +0.028 ns    +0.059 ns
+clock latency at ss (mean)                  2.82 ns      3.11 ns
+clock skew                                  0.19 ns      0.40 ns
+port skew                                   0.07 ns      0.15 ns
+power (testbench workload, tt)              15.2 mW      15.2 mW
+static IR drop                              0.009%       0.008%
+utilization (cells, taps over core)         54.9%        54.9%
+synthesized cells (logic cells)             24,087       24,785
+                                            (23,274)     (23,935)
+wire length                                 577 mm       589 mm
+=========================================  ===========  ===========
+
+The clock tree is about 0.3 ns longer and its skew twice that of lane-2.
+Both stay within the limits, and the cause has not been analysed. The
+project's own checks on this lane::
+
+    tests/scan/run.sh lane 6_final.v     2727 flops on 2 chains, 2727 flops in the netlist, SCAN PASS
+    tests/layout/run.sh lane             utilization 53.3% (cells over core, taps apart),
+                                         insertion delay min 3.060 mean 3.263 max 3.478 ns, LAYOUT PASS
+
+Pictures: lane_place.png (placed) and lane_final.png (routed metals).
