@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through
 it, and only faults that a failing case could show were kept. Rows 1 to 12
-come from the first review, and rows 13 to 15 from a second reading of the
-plan. Every fix is part of the Specification
+come from the first review, rows 13 to 15 from a second reading of the
+plan, and rows 16 and 17 from the review of the floorplan changes that the
+first top runs called for. Every fix is part of the Specification
 and the Interface. Test names are testbench runs selected by ``+test=NAME``.
 Runs marked planned have not taken place yet.
 
@@ -133,3 +134,23 @@ Runs marked planned have not taken place yet.
      - serious
      - ``hist_valid`` is gated by the synchronised reset like the readies.
      - ``reset_min``, with ``rst_n`` falling while the final word is stalled
+   * - 16
+     - With every lane pin on the inner edge, the crossbar ports of
+       ``u_lane3`` and ``u_lane2`` faced a bank across the 30 um plain
+       channel. The channel holds about 65 met2 and 32 met4 tracks, less the
+       grid, for 182 crossbar nets of each lane.
+     - serious
+     - The crossbar ports lie on the lane's south edge at its east end, which
+       in every placement faces the band between two lanes. Row pieces in
+       the plain channels are removed, so that they carry wires only.
+     - lane-3, top global routing (runs top-2 and top-3)
+   * - 17
+     - In a die of 2386 x 1792 um the horizontal arm between the banks was
+       100 um high and the write strips 80 um. The crossbar, the bank
+       pipelines and the lanes' buses meet there, and global routing
+       overflowed over the whole bank cluster (99,279 in run top-2).
+     - serious
+     - Horizontal arm of 160 um and write strips of 90 um, which brings the
+       die to 2504 x 1880 um, the planned size. The vertical arm widens with
+       the 4:3 width.
+     - top global routing (run top-3)

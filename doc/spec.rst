@@ -512,9 +512,13 @@ event slices, two write strips, horizontal arm     402.6
 die height                                         1867.5
 =================================================  ============
 
-These sizes were planned from the estimated lane outline. With the 625.6 um
-lane and the top's synthesized area the die is 2386.48 x 1792.48 um (run
-top-1).
+These sizes were planned from the estimated lane outline. The floorplan
+script derives the die from the lane outline and the SRAM sizes, with a
+horizontal arm of 160 um, write strips of 90 um and an event slice strip of
+50 um, which gives 2504.24 x 1879.52 um with the 625.6 um lane. The first
+top run had an arm of 100 um and strips of 80 um in a die of 2386.48 x
+1792.48 um, and its global routing overflowed in the bank cluster and the
+strips around it (runs top-1 and top-2).
 
 Bank cluster
 ~~~~~~~~~~~~

@@ -48,15 +48,15 @@ export POST_PDN_TCL = $(TOP_FLOW)/supply_pins.tcl
 export SCAN_CHAINS = 2
 
 # placement
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(COMMON_FLOW)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/supply.tcl
 
 # clock tree
-export PRE_CTS_TCL = $(COMMON_FLOW)/padding.tcl
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.05
 

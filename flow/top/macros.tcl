@@ -22,3 +22,4 @@ foreach layer {met1 met2 met3 met4 met5} {
         [plan::dbu $x0] [plan::dbu $y0] [plan::dbu $x1] [plan::dbu $y1]
 }
 puts [format "plan: PLL keep-out %.2f %.2f %.2f %.2f with halo" $x0 $y0 $x1 $y1]
+

@@ -8,9 +8,9 @@ namespace eval ::plan {
     variable margin_y 10.88
     variable channel 30.0
     variable cross_width 90.0
-    variable cross_height 100.0
+    variable cross_height 160.0
     variable slice_strip 50.0
-    variable write_strip 80.0
+    variable write_strip 90.0
     variable pll_halo 20.0
     variable macro_halo 2.0
 
@@ -192,4 +192,29 @@ proc ::plan::read_data_loads {inst} {
         }
     }
     return [lsort -unique $loads]
+}
+
+# plain channels: where a lane faces an SRAM across the channel, in dbu
+proc ::plan::plain_channels {} {
+    variable channel
+    set widest [dbu [expr {$channel + 0.5}]]
+    set instances [find_macros]
+    set channels {}
+    dict for {lane_key lane} $instances {
+        if {![string match u_lane* $lane_key]} continue
+        set lane_box [$lane getBBox]
+        dict for {sram_key sram} $instances {
+            if {[string match u_lane* $sram_key]} continue
+            set sram_box [$sram getBBox]
+            set y0 [expr {max([$lane_box yMin], [$sram_box yMin])}]
+            set y1 [expr {min([$lane_box yMax], [$sram_box yMax])}]
+            if {$y1 <= $y0} continue
+            if {[$sram_box xMin] >= [$lane_box xMax] && [$sram_box xMin] - [$lane_box xMax] <= $widest} {
+                lappend channels [list [$lane_box xMax] $y0 [$sram_box xMin] $y1]
+            } elseif {[$lane_box xMin] >= [$sram_box xMax] && [$lane_box xMin] - [$sram_box xMax] <= $widest} {
+                lappend channels [list [$sram_box xMax] $y0 [$lane_box xMin] $y1]
+            }
+        }
+    }
+    return $channels
 }

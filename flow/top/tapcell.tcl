@@ -37,3 +37,26 @@ foreach row [$block getRows] {
 puts "plan: $cut rows cut at the PLL keep-out"
 
 source $::env(COMMON_FLOW)/tapcell.tcl
+
+# Plain channels carry wires only. Their row pieces and taps are removed, so
+# that no cell can be placed there.
+set removed 0
+foreach channel [plan::plain_channels] {
+    lassign $channel x0 y0 x1 y1
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+            odb::dbRow_destroy $row
+            incr removed
+        }
+    }
+    puts [format "plan: plain channel %.2f %.2f %.2f %.2f" [plan::microns $x0] [plan::microns $y0] \
+        [plan::microns $x1] [plan::microns $y1]]
+}
+puts "plan: $removed row pieces removed from the plain channels"

@@ -1,6 +1,6 @@
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_CONFIG ?= $(TOP_ROOT)/flow/top/config.mk
-TOP_CORES := 4
+TOP_CORES := 8
 TOP_WORK := $(TOP_ROOT)/build/flow/top
 TOP_RESULTS := $(TOP_WORK)/results/sky130hd/dtof_top/base
 TOP_SETTINGS := $(TOP_WORK)/settings
@@ -40,12 +40,14 @@ $(TOP_RESULTS)/$(1): $(2)
 endef
 $(eval $(call top_restart,1_1_yosys_canonicalize.rtlil,$(TOP_SETTINGS)/views.mk $(TOP_SETTINGS)/synthesis.mk \
     $(wildcard $(TOP_ROOT)/rtl/top/*.sv $(TOP_ROOT)/rtl/common/*.sv)))
+TOP_FLOORPLAN_TCL := plan floorplan macros pins tapcell capture pdn supply_pins
 $(eval $(call top_restart,2_1_floorplan.odb,$(TOP_SETTINGS)/corners.mk $(TOP_SETTINGS)/floorplan.mk $(TOP_SDC) \
-    $(wildcard $(TOP_ROOT)/flow/top/*.tcl) $(TOP_ROOT)/flow/common/scan.tcl $(TOP_ROOT)/flow/common/rc.tcl \
-    $(TOP_ROOT)/flow/common/tapcell.tcl $(TOP_LANE_VIEWS)))
+    $(foreach name,$(TOP_FLOORPLAN_TCL),$(TOP_ROOT)/flow/top/$(name).tcl) $(TOP_ROOT)/flow/common/scan.tcl \
+    $(TOP_ROOT)/flow/common/rc.tcl $(TOP_ROOT)/flow/common/tapcell.tcl $(TOP_LANE_VIEWS)))
 $(eval $(call top_restart,3_1_place_gp_skip_io.odb,$(TOP_SETTINGS)/placement.mk $(TOP_ROOT)/flow/top/global_place.tcl \
     $(TOP_ROOT)/flow/common/padding.tcl $(TOP_ROOT)/flow/common/supply.tcl))
-$(eval $(call top_restart,4_1_cts.odb,$(TOP_SETTINGS)/clock.mk $(TOP_ROOT)/flow/common/post_cts.tcl))
+$(eval $(call top_restart,4_1_cts.odb,$(TOP_SETTINGS)/clock.mk $(TOP_ROOT)/flow/top/pre_cts.tcl \
+    $(TOP_ROOT)/flow/top/post_cts.tcl $(TOP_ROOT)/flow/common/post_cts.tcl))
 $(eval $(call top_restart,5_1_grt.odb,$(TOP_SETTINGS)/routing.mk \
     $(TOP_ROOT)/flow/common/global_route.tcl $(TOP_ROOT)/flow/common/antenna.tcl))
 

@@ -1,0 +1,55 @@
+# SRAM clock pins: each gets a buffer of its own beside it, driven from the
+# net that feeds the nearest leaf buffer, so it switches with the registers
+set block [ord::get_db_block]
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+        if {[[[$load getInst] getMaster] isSequential]} {
+            lappend leaves $inst
+            break
+        }
+    }
+}
+if {[llength $leaves] == 0} {
+    utl::error FLW 930 "no leaf clock buffer found for the SRAM clock pins"
+}
+
+set count 0
+foreach entry $::sram_clock_pins {
+    lassign $entry inst_name pin_name net_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set best ""
+    set best_distance 1e18
+    foreach leaf $leaves {
+        set box [$leaf getBBox]
+        set lx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set ly [expr {([$box yMin] + [$box yMax]) / 2}]
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    set parent [[$best findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$best getMaster] sram_clkbuf_$count]
+    set net [odb::dbNet_create $block sram_clk_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s/%s from %s beside %s, %.0f um away" $inst_name $pin_name [$parent getName] \
+        [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    incr count
+}
+global_connect
+detailed_placement
+
+source $::env(COMMON_FLOW)/post_cts.tcl
