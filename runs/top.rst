@@ -38,3 +38,39 @@ the cells' pin access and the long crossbar buses. The next run must give
 the channels more width or move the long buses up, and is judged again at
 global route before any detailed routing. Detailed routing, the clock tree
 and sign-off of the top have not been run.
+
+top-2
+-----
+
+A global routing trial on a scratch copy of the flow, with the lane pin plan
+of lane-3 and otherwise the floorplan of top-1. The placed top was taken
+after repair (``3_4_place_resized``) and routed globally with 30 extra
+iterations. It still overflowed::
+
+    met1            135233        114513           84.68%             8 /  2 / 38328
+    met2            211399        169984           80.41%             1 /  9 / 36961
+    met3            233904        118965           50.86%            10 /  1 / 10209
+    met4            153325         59770           38.98%             1 /  5 / 8954
+    met5             30949         12466           40.28%             3 /  0 / 4827
+    Total           764810        475698           62.20%            23 / 17 / 99279
+
+Moving the crossbar ports off the plain channels did not lower the total.
+Summed in 200 um squares, the overflow was highest over the whole bank
+cluster and the strips beside it, between 500 and 900 a square, where the
+crossbar, the bank pipelines, the skew map controller and every lane's bus
+meet. The horizontal arm between the banks was 100 um high and the write
+strips 80 um, in a die of 2382 x 1787 um, 5% smaller each way than the plan.
+
+The run also showed three faults of the committed top flow. The stitch
+could not number the top's chains from 8 and stopped global placement.
+Hard blockages over the plain channels failed the detailed placer's row
+check on the taps inside them (DPL-0033, 142 taps). And the flow SDC timed
+``scan_en`` as functional data with a 6.0 ns input delay, so placement
+repair chased a -5.7 ns miss on every scan enable with a chain of 20
+buffers across the die.
+
+The fixes for top-3: a horizontal arm of 160 um and write strips of 90 um
+(die 2504 x 1880 um), the plain channels' row pieces and taps removed
+instead of blocked, ``scan_en`` setup left out of the flow SDC (shift mode
+still times it at sign-off), placement density 0.45 (the top's cells fill
+14% of the free core), and the ten scan chains balanced.

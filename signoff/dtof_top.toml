@@ -1,6 +1,9 @@
 include = "signoff/dtof_top.limits.toml"
 design = "design.json"
 
+# four lanes, five SRAMs and the top flat in one layout
+patience = 4
+
 [files]
 synth = "build/flow/top/results/sky130hd/dtof_top/base/1_2_yosys.v"
 odb = "build/flow/top/results/sky130hd/dtof_top/base/6_final.odb"
@@ -81,4 +84,4 @@ lib = { slow = "build/views/dtof_lane_slow.lib", fast = "build/views/dtof_lane_f
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps every flop for its scan twin and stitches the top's two chains after placement"
+reason = "the flow swaps every flop for its scan twin and stitches the top's flops into all ten chains after placement"

@@ -63,6 +63,10 @@ export HOLD_SLACK_MARGIN = 0.05
 # routing
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
-export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
+# Global routing leaves a few thousand overflowing gcells over the macros,
+# where its model keeps one met5 track a gcell. The router is left to
+# finish them on the real tracks, and its violations are counted after.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/antenna.tcl
 export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre

@@ -1,0 +1,13 @@
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# The top's signal wires run in the channels and strips, where cells are
+# sparse, so less of met1 and met2 is held back for pin access than in a
+# lane. A gcell holds only two met5 tracks, and any adjustment there rounds
+# a whole track away, so met5 keeps all of its tracks.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+set_global_routing_layer_adjustment met5 0.0
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
