@@ -16,11 +16,18 @@ lane-2   lane    GDS, whole          0acb0d2        +0.106    0          +0.028 
                  sign-off run
 top-1    top     global route        d639aa1        -0.12     -2.68      not run     93,851     not run     4,277,718
                  (congested)                        (placed)
+lane-3   lane    GDS, whole          8d61516        +0.075    0          +0.059      0          0           391,375
+                 sign-off run,
+                 SIGNOFF PASS
+top-2    top     global route        8d61516        not       not        not run     99,279     not run     4,257,337
+                 trial (congested)                  judged    judged
+top-3    top     see top.rst         8d61516        +0.63     0          see         18,587     see         4,706,769
+                                                    (placed)             top.rst                top.rst
 =======  ======  ==================  =============  ========  =========  ==========  =========  ==========  ==============
 
 (*) lane-1 ran on the lane RTL as it stood just before that commit; lane-2
 on the committed RTL.
 
-Records: lane-1 and lane-2 in lane.rst, top-1 in top.rst. Pictures:
+Records: lane-1 to lane-3 in lane.rst, top-1 to top-3 in top.rst. Pictures:
 lane_place.png (lane-2, placed), lane_final.png (lane-2, routed) and
 top_place.png (top-1, placed).

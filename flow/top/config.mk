@@ -68,5 +68,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 # where its model keeps one met5 track a gcell. The router is left to
 # finish them on the real tracks, and its violations are counted after.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Repair after global routing buffered long wires where they cross a lane or
+# an SRAM, with no row within reach, and legalisation failed (DPL-0036).
+# Timing was met after the tree, and the final report and sign-off judge it.
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/antenna.tcl
 export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
