@@ -74,3 +74,60 @@ The fixes for top-3: a horizontal arm of 160 um and write strips of 90 um
 instead of blocked, ``scan_en`` setup left out of the flow SDC (shift mode
 still times it at sign-off), placement density 0.45 (the top's cells fill
 14% of the free core), and the ten scan chains balanced.
+
+top-3
+-----
+
+The frozen RTL with the floorplan of commit 106a6d8 and the routing
+settings of commits 0b50c16 and later, built by the top flow in
+build/flow/top with views of lane-3. Synthesis gave 24,453 cells of the
+top's own. The die is 2504.24 x 1879.52 um, with the horizontal arm between
+the banks 160 um high, write strips of 90 um and a vertical arm of 213 um.
+282 row pieces in the four plain channels were removed with their taps::
+
+    plan: die 2504.24 x 1879.52 um, aspect 1.3324
+    plan: top cells 256116 um2 in 1831188 um2 left of the core, density 0.140
+    plan: 282 row pieces removed from the plain channels
+
+Placement legalised every cell. The ten scan chains hold 1572 to 1576 flops,
+eight of them with 212 top flops ahead of a lane chain. With ideal clocks
+the placed top meets setup at ss (+0.63 ns, TNS 0).
+
+The tree builder put the lanes on a macro tree and allowed for their
+insertion delay from the views, and the ten SRAM clock pins were joined to
+the register tree after it. Repair after the tree found no setup miss and
+fixed 50 hold misses with 35 buffers. At ss with estimated parasitics
+(tests/layout on ``4_cts.odb``, late arrivals with the 5% derate)::
+
+    clock registers 4855: insertion delay min 4.024 mean 6.502 max 6.788 ns
+    u_lane0/clk 4.025 ... u_lane3/clk 4.025
+    clock pins of sky130_sram_1kbyte_1rw1r_32x256_8 8: min 5.973 mean 6.403 max 6.538 ns
+    clock pins of sky130_sram_2kbyte_1rw1r_32x512_8 2: min 6.303 mean 6.335 max 6.368 ns
+
+The lane's own tree adds 3.11 ns (lane-3, mean at ss), so the lanes'
+registers are clocked about 0.6 ns after the top's; the SRAMs within
+0.5 ns of the top's registers.
+
+Global routing with the top's own layer adjustments still overflowed
+(18,587 with 10 extra iterations, 38,680 with the 5 of the run that went
+on to detailed routing)::
+
+    met1            297881        113159           37.99%            12 /  1 / 12868
+    met2            320121        144391           45.11%             1 / 14 / 17695
+    met3            339656         96973           28.55%             7 /  1 / 3413
+    met4            218709         54650           24.99%             1 /  5 / 3520
+    met5             55275          8681           15.71%             2 /  0 / 1184
+    Total          1231642        417854           33.93%            23 / 21 / 38680
+
+Most of the overflow lies in gcells whose capacity is zero: over the banks,
+where wires from the northern lanes' crossbar corners cross on met5, over
+the inner edges of the southern lanes, and inside the crossbar corners of
+``u_lane0`` and ``u_lane1`` (top_congestion.png). The total use of the
+resource is only a third, so the cause is where the wires must go, not
+their number: the northern lanes' 182 crossbar pins meet the skew map
+controller's and the bank pipelines' cells in the corner between the lane,
+the skew map and the upper bank. Two stops of the flow were worked around
+by settings: repair after global routing buffered long wires over the
+macros where no row was within reach (DPL-0036), so it is skipped; and the
+flow closes its incremental passes without ``-allow_congestion``
+(GRT-0116), so the top's routing hook allows it there too.

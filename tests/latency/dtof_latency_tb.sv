@@ -1,7 +1,12 @@
 `timescale 1ns/1ps
 
 // lane ports and sram pins keep these names in the netlists as well
-`ifdef FLAT_NETLIST
+`ifdef ROUTED_NETLIST
+`define BANK0 dut.\u_bank0/u_sram
+`define BANK1 dut.\u_bank1/u_sram
+`define BANK2 dut.\u_bank2/u_sram
+`define BANK3 dut.\u_bank3/u_sram
+`elsif FLAT_NETLIST
 `define BANK0 dut.\u_bank0.u_sram
 `define BANK1 dut.\u_bank1.u_sram
 `define BANK2 dut.\u_bank2.u_sram

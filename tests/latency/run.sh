@@ -19,6 +19,10 @@ done
 
 if [ $# -eq 2 ]; then
     design=(-DFLAT_NETLIST "$1" "$2")
+    # netlists written by OpenROAD name flattened instances with a slash
+    if grep -q '\\u_bank0/u_sram ' "$1"; then
+        design=(-DROUTED_NETLIST "${design[@]}")
+    fi
 else
     design=("$rtl"/common/*.sv "$rtl"/lane/*.sv "$rtl"/top/*.sv)
 fi
