@@ -104,9 +104,28 @@ fixed 50 hold misses with 35 buffers. At ss with estimated parasitics
     clock pins of sky130_sram_1kbyte_1rw1r_32x256_8 8: min 5.973 mean 6.403 max 6.538 ns
     clock pins of sky130_sram_2kbyte_1rw1r_32x512_8 2: min 6.303 mean 6.335 max 6.368 ns
 
-The lane's own tree adds 3.11 ns (lane-3, mean at ss), so the lanes'
-registers are clocked about 0.6 ns after the top's; the SRAMs within
-0.5 ns of the top's registers.
+Flat timing on this database (tests/flat with the top's parasitics
+estimated from placement and the lane's extracted SPEF) puts the mean late
+clock arrival at the lanes' registers at 6.485 ns against 6.504 ns at the
+top's, so the tree is balanced against the lanes' insertion delay, and the
+SRAM clock pins lie within 0.5 ns of the top's registers. Every mode and
+corner meets setup and hold there, and so do the paths through the ports of
+each of the four lanes (estimate, typical-only SRAM arcs)::
+
+    mode   corner     setup  setup TNS      hold   hold TNS  top clock
+    func   slow       0.073      0.000     0.325      0.000      6.504
+    func   fast       3.669      0.000     0.053      0.000      2.282
+    shift  slow       5.082      0.000     0.325      0.000      6.504
+    shift  fast       9.562      0.000     0.053      0.000      2.282
+
+    mode   corner lane     in setup  in hold  out setup  out hold  lane clock
+    func   slow   u_lane3     3.708    0.829      3.007     0.839       6.485
+    func   fast   u_lane1     9.824    0.213      4.712     0.053       2.247
+    FLAT_TIMING PASS (top parasitics estimated from placement)
+
+The ten-chain scan shift (15,749 flops, SCAN PASS) and the latency
+simulation (4 cycles an update and 5 a read for all 16 pairs, LATENCY PASS)
+also pass on this netlist, linked with the routed lane netlist.
 
 Global routing with the top's own layer adjustments still overflowed
 (18,587 with 10 extra iterations, 38,680 with the 5 of the run that went
@@ -123,10 +142,11 @@ Most of the overflow lies in gcells whose capacity is zero: over the banks,
 where wires from the northern lanes' crossbar corners cross on met5, over
 the inner edges of the southern lanes, and inside the crossbar corners of
 ``u_lane0`` and ``u_lane1`` (top_congestion.png). The total use of the
-resource is only a third, so the cause is where the wires must go, not
-their number: the northern lanes' 182 crossbar pins meet the skew map
-controller's and the bank pipelines' cells in the corner between the lane,
-the skew map and the upper bank. Two stops of the flow were worked around
+resource is only a third, which points to a few crossings rather than to
+the number of wires. The largest is the corner between each northern
+lane's crossbar pins, the skew map and the upper bank, where about 3,000
+units of overflow sit in a 200 um square; its cause has not been analysed
+further. Two stops of the flow were worked around
 by settings: repair after global routing buffered long wires over the
 macros where no row was within reach (DPL-0036), so it is skipped; and the
 flow closes its incremental passes without ``-allow_congestion``
