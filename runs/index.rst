@@ -21,13 +21,15 @@ lane-3   lane    GDS, whole          8d61516        +0.075    0          +0.059 
                  SIGNOFF PASS
 top-2    top     global route        8d61516        not       not        not run     99,279     not run     4,257,337
                  trial (congested)                  judged    judged
-top-3    top     see top.rst         8d61516        +0.63     0          see         18,587     see         4,706,769
-                                                    (placed)             top.rst                top.rst
+top-3    top     detailed routing    8d61516        +0.073    0          +0.053      38,680     not run     4,706,769
+                 not ended                          (flat,               (flat,
+                                                    estimate)            estimate)
 =======  ======  ==================  =============  ========  =========  ==========  =========  ==========  ==============
 
 (*) lane-1 ran on the lane RTL as it stood just before that commit; lane-2
 on the committed RTL.
 
 Records: lane-1 to lane-3 in lane.rst, top-1 to top-3 in top.rst. Pictures:
-lane_place.png (lane-2, placed), lane_final.png (lane-2, routed) and
-top_place.png (top-1, placed).
+lane_place.png (lane-3, placed), lane_final.png (lane-3, routed metals),
+top_place.png (top-3, placed) and top_congestion.png (top-3, gcells that
+overflowed in global routing, in red).

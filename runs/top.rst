@@ -138,16 +138,22 @@ on to detailed routing)::
     met5             55275          8681           15.71%             2 /  0 / 1184
     Total          1231642        417854           33.93%            23 / 21 / 38680
 
-Most of the overflow lies in gcells whose capacity is zero: over the banks,
-where wires from the northern lanes' crossbar corners cross on met5, over
-the inner edges of the southern lanes, and inside the crossbar corners of
-``u_lane0`` and ``u_lane1`` (top_congestion.png). The total use of the
-resource is only a third, which points to a few crossings rather than to
-the number of wires. The largest is the corner between each northern
-lane's crossbar pins, the skew map and the upper bank, where about 3,000
-units of overflow sit in a 200 um square; its cause has not been analysed
-further. Two stops of the flow were worked around
+Of the 28,746 units in the router's report (its first 20,000 gcells), 91%
+lie over macros, where a gcell has no capacity in one direction: 12,230
+over ``u_lane0`` and ``u_lane1``, 13,020 over the four banks, 847 over the
+southern lanes, and 2,649 in the open area (top_congestion.png). The total
+use of the resource is only a third, so the router runs out of room at a
+few crossings and then takes wires straight over the northern lanes and
+the banks. With 10 extra iterations the overflow was 18,587 and sat mostly
+at the northern lanes' crossbar corners. Which nets make these crossings,
+and why they leave the bands and arms, has not been analysed yet; it is the
+next work on the top. Two stops of the flow were worked around
 by settings: repair after global routing buffered long wires over the
 macros where no row was within reach (DPL-0036), so it is skipped; and the
 flow closes its incremental passes without ``-allow_congestion``
 (GRT-0116), so the top's routing hook allows it there too.
+
+The antenna repair after this global routing placed 1,151 diodes and was
+still running its incremental passes more than 25 minutes later, when the
+run had to stop. Detailed routing did not run, so the top has no routed
+layout, no GDS and no sign-off run from top-3.
