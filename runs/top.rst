@@ -145,9 +145,15 @@ southern lanes, and 2,649 in the open area (top_congestion.png). The total
 use of the resource is only a third, so the router runs out of room at a
 few crossings and then takes wires straight over the northern lanes and
 the banks. With 10 extra iterations the overflow was 18,587 and sat mostly
-at the northern lanes' crossbar corners. Which nets make these crossings,
-and why they leave the bands and arms, has not been analysed yet; it is the
-next work on the top. Two stops of the flow were worked around
+at the northern lanes' crossbar corners. The nets in the gcells over ``u_lane0`` are
+mostly its skew load and write-back bus and clock nets. The skew map
+controller's buffers for that bus sit in the upper write strip beside the
+skew map (near 919, 1340 um), while the lane's skew pins are in its
+crossbar corner on the south edge (near 600, 1243 um). The straight way
+between them crosses the lane, and the way round passes the 30 um plain
+channel between the lane and ``u_bank0``. Moving the lane's skew ports out
+of the crossbar corner to the part of the inner edge that faces the skew
+map is the next change to try; it has not been run. Two stops of the flow were worked around
 by settings: repair after global routing buffered long wires over the
 macros where no row was within reach (DPL-0036), so it is skipped; and the
 flow closes its incremental passes without ``-allow_congestion``
