@@ -153,4 +153,5 @@ Runs marked planned have not taken place yet.
      - Horizontal arm of 160 um and write strips of 90 um, which brings the
        die to 2504 x 1880 um, the planned size. The vertical arm widens with
        the 4:3 width.
-     - top global routing (run top-3)
+     - top global routing (run top-3), which still overflows, 91% of it
+       over the northern lanes and the banks; open

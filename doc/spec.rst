@@ -472,7 +472,8 @@ placements the crossbar corner faces the band between a pair of lanes, next
 to the bank cluster, so the 182 crossbar nets leave the lane into open
 placement area. With every pin on the inner edge, as first planned, the
 crossbar ports of ``u_lane3`` and ``u_lane2`` faced a bank across a 30 um
-plain channel, which cannot carry them (run top-1).
+plain channel, which holds about 65 met2 and 32 met4 tracks for their 182
+nets.
 
 Die
 ~~~
