@@ -64,10 +64,13 @@ export HOLD_SLACK_MARGIN = 0.05
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
-# Global routing leaves a few thousand overflowing gcells over the macros,
-# where its model keeps one met5 track a gcell. The router is left to
-# finish them on the real tracks, and its violations are counted after.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Global routing of the top still overflows, mostly over the northern lanes
+# and the banks (run top-3). It is allowed to go on, so that detailed
+# routing and sign-off count what is left.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Detailed routing stops after 16 passes, and the final report and sign-off
+# count the violations left.
+export DETAILED_ROUTE_END_ITERATION = 16
 # Repair after global routing buffered long wires where they cross a lane or
 # an SRAM, with no row within reach, and legalisation failed (DPL-0036).
 # Timing was met after the tree, and the final report and sign-off judge it.

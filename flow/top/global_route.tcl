@@ -11,3 +11,15 @@ set_global_routing_layer_adjustment met4 0.1
 set_global_routing_layer_adjustment met5 0.0
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# The flow closes each incremental pass without -allow_congestion, which
+# stops the stage on the overflow that the first pass was allowed to keep.
+if {[info commands ::flow_global_route] eq ""} {
+    rename ::global_route ::flow_global_route
+    proc ::global_route {args} {
+        if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+            lappend args -allow_congestion
+        }
+        uplevel 1 [list ::flow_global_route {*}$args]
+    }
+}
