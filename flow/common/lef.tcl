@@ -15,4 +15,28 @@ foreach layer [$tech getLayers] {
     }
 }
 
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+set lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+write_abstract_lef -bloat_occupied_layers $lef
+
+# The abstract carries no antenna data, so the top's repair would see no gate
+# behind an input pin. Each input gets 0.06 um2, as the SRAM inputs do, which
+# is below the gate of any port buffer and so errs towards more diodes.
+set channel [open $lef r]
+set lines [split [read $channel] \n]
+close $channel
+set text {}
+set inputs 0
+foreach line $lines {
+    lappend text $line
+    if {[regexp {^\s*DIRECTION\s+INPUT\s*;} $line]} {
+        lappend text "    ANTENNAGATEAREA 0.06 ;"
+        incr inputs
+    }
+}
+set channel [open $lef w]
+puts -nonewline $channel [join $text \n]
+close $channel
+puts "abstract: ANTENNAGATEAREA on $inputs inputs"
+if {$inputs == 0} {
+    utl::error FLW 905 "abstract $lef has no input pins"
+}

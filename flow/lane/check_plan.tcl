@@ -39,16 +39,17 @@ set utilization [expr {100 * $cell_area / [$core dx] / [$core dy]}]
 require {abs($utilization - 50) <= 1} [format "starting utilization is %.1f%%" $utilization]
 
 # pin sides
-set groups {event {} middle {} crossbar {}}
+set groups {event {} middle {} skew {} crossbar {}}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ne "SIGNAL"} continue
     set name [$bterm getName]
     set box [$bterm getBBox]
     set layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
     require {[$layer getRoutingLevel] <= [level met4]} "pin $name is on [$layer getName]"
-    if {[regexp {^(ev_|clk$|rst_n$|lane_id|scan_)} $name]} {
+    if {[regexp {^(ev_|clk$|rst_n$|lane_id|scan_|skew_)} $name]} {
         require {[$box xMax] == [$die xMax]} "pin $name is not on the east edge"
-        dict lappend groups [expr {[string match ev_* $name] ? "event" : "middle"}] [$box yMin]
+        set group [expr {[string match ev_* $name] ? "event" : [string match skew_* $name] ? "skew" : "middle"}]
+        dict lappend groups $group [$box yMin]
     } else {
         require {[$box yMin] == [$die yMin]} "pin $name is not on the south edge"
         dict lappend groups crossbar [$box xMin]
@@ -56,9 +57,11 @@ foreach bterm [$block getBTerms] {
 }
 set event [dict get $groups event]
 set middle [dict get $groups middle]
+set skew [dict get $groups skew]
 set crossbar [dict get $groups crossbar]
 require {[tcl::mathfunc::min {*}$event] > [tcl::mathfunc::max {*}$middle]} "event pins are not at the north end"
-require {[tcl::mathfunc::min {*}$middle] > [$die yMax] / 2} "clock, reset and scan pins are not in the north half"
+require {[tcl::mathfunc::min {*}$middle] > [tcl::mathfunc::max {*}$skew]} "skew pins are not below clock, reset and scan"
+require {[tcl::mathfunc::min {*}$skew] > [$die yMax] / 2} "east edge pins are not in the north half"
 require {[tcl::mathfunc::min {*}$crossbar] > [$die xMax] / 2} "crossbar pins are not in the east half"
 
 # routing layers
@@ -110,7 +113,7 @@ require {$missing == 0} "$missing flops are in no chain"
 require {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1} "chains are unbalanced: $lengths"
 
 utl::info FLW 920 [format "outline %s um, starting utilization %.1f%%, %d signal pins, chains %s" \
-    [microns [$die dx]] $utilization [expr {[llength $event] + [llength $middle] + [llength $crossbar]}] $lengths]
+    [microns [$die dx]] $utilization [expr {[llength $event] + [llength $middle] + [llength $skew] + [llength $crossbar]}] $lengths]
 if {[llength $failures]} {
     foreach failure $failures { puts "FAIL $failure" }
     utl::error FLW 921 "floorplan and scan plan check failed"

@@ -2,16 +2,19 @@
 # the four placements that corner faces the open band between a pair of lanes
 # next to the bank cluster, and never the plain channel along a bank. The
 # event ports sit at the north end of the east edge, with clock, reset and
-# scan just below them.
+# scan just below them. The skew ports follow further down the east edge, so
+# that a northern lane faces the skew map's column with them; from the
+# crossbar corner their nets had to pass the 30 um gap beside the upper bank.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set east [expr {double([$die xMax]) / $dbu}]
 set height [expr {double([$die dy]) / $dbu}]
 
-set crossbar {upd0_* upd1_* rd_* rsp_* skew_wb_* skew_ld_* tpl_* ctl_* sts_*}
+set crossbar {upd0_* upd1_* rd_* rsp_* tpl_* ctl_* sts_*}
 set middle {clk rst_n lane_id* scan_en scan_in* scan_out*}
 set event {ev_*}
+set skew {skew_ld_* skew_wb_*}
 
 proc ports_matching {patterns} {
     set names {}
@@ -37,7 +40,7 @@ foreach name [ports_matching $crossbar] {
     set x [expr {$x - $pitch}]
 }
 
-# events, then clock, reset and scan: met3 pins two tracks apart, southward from the north-east corner
+# events, clock, reset and scan, then skew: met3 pins two tracks apart, southward from the north-east corner
 set track 0.68
 set pitch [expr {2 * $track}]
 set y [expr {floor(($height - 10.0) / $track) * $track - $track / 2}]
@@ -46,8 +49,14 @@ foreach name [ports_matching [concat $event $middle]] {
         -pin_size {0.8 0.3} -force_to_die_boundary
     set y [expr {$y - $pitch}]
 }
+set y [expr {$y - 4 * $pitch}]
+foreach name [ports_matching $skew] {
+    place_pin -pin_name $name -layer met3 -location [list $east $y] \
+        -pin_size {0.8 0.3} -force_to_die_boundary
+    set y [expr {$y - $pitch}]
+}
 
-set placed [llength [ports_matching [concat $crossbar $event $middle]]]
+set placed [llength [ports_matching [concat $crossbar $event $middle $skew]]]
 set signals [llength [ports_matching *]]
 if {$placed != $signals} {
     utl::error FLW 904 "pin plan places $placed of $signals signal ports"
