@@ -145,3 +145,45 @@ project's own checks on this lane::
                                          insertion delay min 3.060 mean 3.263 max 3.478 ns, LAYOUT PASS
 
 Pictures: lane_place.png (placed) and lane_final.png (routed metals).
+
+lane-4
+------
+
+The frozen RTL of lane-3 with the pin plan of commit f813643. The skew load
+and write-back ports moved from the crossbar corner to the east edge, below
+the scan ports, because at the top the northern lanes' skew nets had to
+pass a 30 um gap beside the upper bank and global routing took them over
+the lanes (run top-3). The abstract now gives each of the 123 inputs a gate
+area of 0.06 um2, so the top's antenna repair sees them::
+
+    [INFO FLW-0920] outline 625.60 um, starting utilization 50.0%, 209 signal pins, chains 1363 1364
+    abstract: ANTENNAGATEAREA on 123 inputs
+
+Global routing used 42.9% of the resource with no overflow, and detailed
+routing ended with no violation. The whole sign-off run passed::
+
+    SIGNOFF PASS dtof_lane: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+
+=========================================  ===========  ===========
+figure                                     lane-3       lane-4
+=========================================  ===========  ===========
+setup slack, func and shift, ss             +0.075 ns    +0.071 ns
+hold slack, func and shift, ff              +0.059 ns    +0.062 ns
+clock latency at ss (mean)                  3.11 ns      3.11 ns
+clock skew                                  0.40 ns      0.38 ns
+port skew                                   0.15 ns      0.20 ns
+power (testbench workload, tt)              15.2 mW      15.3 mW
+static IR drop                              0.008%       0.008%
+utilization (cells, taps over core)         54.9%        54.9%
+wire length                                 589 mm       580 mm
+=========================================  ===========  ===========
+
+The project's own checks on this lane::
+
+    tests/scan/run.sh lane 6_final.v     2727 flops on 2 chains, 2727 flops in the netlist, SCAN PASS
+    tests/layout/run.sh lane             utilization 53.2% (cells over core, taps apart),
+                                         insertion delay min 3.079 mean 3.261 max 3.479 ns, LAYOUT PASS
+
+The timing views were written from this layout one corner a session.
+
+Picture: lane_final.png (lane-4, routed metals); lane_place.png is still lane-3's.
