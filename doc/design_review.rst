@@ -155,3 +155,26 @@ Runs marked planned have not taken place yet.
        the 4:3 width.
      - top global routing (run top-3), which still overflows, 91% of it
        over the northern lanes and the banks; open
+   * - 18
+     - The skew ports lay in each lane's crossbar corner. For ``u_lane0`` and
+       ``u_lane1`` that corner is south of the lane, while the skew map
+       controller sits north of the upper banks, so 71 skew nets a lane had
+       to pass the 30 um gap between the lane and the upper bank. Global
+       routing took them straight over the lanes, where a gcell has no
+       vertical track (run top-3).
+     - serious
+     - The skew ports move to the lane's east edge, below the scan ports, so
+       that a northern lane faces the skew map's column with them.
+     - lane-4, top global routing (run top-4)
+   * - 19
+     - With the skew ports moved, global routing of the top still overflowed
+       by 10,181, most of it where the south edge of ``u_lane0`` or
+       ``u_lane1`` meets the upper bank. The 30 um plain channel there is the
+       only short way between the band beside the lanes and the skew map's
+       column, and about 117 nets used it: crossbar buffers, scan, template
+       and command nets.
+     - serious
+     - 60 um between each lane and its banks, with rows and logic, taken
+       from the vertical arm of the cross. The lane prefixes of the scan
+       chains follow a nearest-neighbour path.
+     - top global routing (run top-5)

@@ -464,16 +464,23 @@ which gives a square of 625.6 um, a whole number of 2.72 um rows (run
 lane-2). The lane routes on met1 to met4.
 
 A lane has 209 signal pins. The crossbar ports (``upd*``, ``rd``, ``rsp``,
-``skew_*``, ``tpl``, ``ctl``, ``sts`` and the credits) lie on the south edge
-of the R0 outline at its east end, on met2 three tracks apart. The event
-ports, then ``clk``, ``rst_n``, ``lane_id`` and the scan ports, lie on the
-east edge at its north end, on met3 two tracks apart. In each of the four
-placements the crossbar corner faces the band between a pair of lanes, next
-to the bank cluster, so the 182 crossbar nets leave the lane into open
-placement area. With every pin on the inner edge, as first planned, the
-crossbar ports of ``u_lane3`` and ``u_lane2`` faced a bank across a 30 um
-plain channel, which holds about 65 met2 and 32 met4 tracks for their 182
-nets.
+``tpl``, ``ctl``, ``sts`` and the credits) lie on the south edge of the R0
+outline at its east end, on met2 three tracks apart. The event ports, then
+``clk``, ``rst_n``, ``lane_id`` and the scan ports, and below them the skew
+ports (``skew_ld`` and ``skew_wb``), lie on the east edge at its north end,
+on met3 two tracks apart. In each of the four placements the crossbar corner
+faces the band between a pair of lanes, next to the bank cluster, so the 111
+crossbar nets leave the lane into open placement area. The 71 skew nets of a
+northern lane leave it on the inner edge beside the skew map's column, and
+those of a southern lane beside the lower write strip.
+
+Two earlier pin plans did not route at the top. With every pin on the inner
+edge, the crossbar ports of ``u_lane3`` and ``u_lane2`` faced a bank across a
+30 um plain channel, which holds about 65 met2 and 32 met4 tracks for their
+182 nets. With the skew ports in the crossbar corner, the skew nets of
+``u_lane0`` and ``u_lane1`` had to reach the skew map controller through the
+30 um gap between the lane and the upper bank, and global routing took them
+over the lanes instead (run top-3).
 
 Die
 ~~~
@@ -515,8 +522,9 @@ die height                                         1867.5
 
 These sizes were planned from the estimated lane outline. The floorplan
 script derives the die from the lane outline and the SRAM sizes, with a
-horizontal arm of 160 um, write strips of 90 um and an event slice strip of
-50 um, which gives 2504.24 x 1879.52 um with the 625.6 um lane. The first
+horizontal arm of 160 um, write strips of 90 um, an event slice strip of
+50 um and 60 um between each lane and its banks, which gives 2504.24 x
+1879.52 um with the 625.6 um lane and a vertical arm of 153 um. The first
 top run had an arm of 100 um and strips of 80 um in a die of 2386.48 x
 1792.48 um, and its global routing overflowed in the bank cluster and the
 strips around it (runs top-1 and top-2).
@@ -556,6 +564,14 @@ fifth of the die width by one eighth of its height, about 498 x 234 um, with a
 met5, and the power grid stops at the halo. It lies within the centre column,
 so no lane moves for it. Channels between partitions are plain and at most
 30 um wide. The top routes on met1 to met5.
+
+Each lane stands 60 um from the banks beside it, and that space holds rows
+and logic, so it is not a plain channel. Where a northern lane's south edge
+meets the upper bank's outer edge, this space is the only short way between
+the band that holds the lanes' crossbar ports and the skew map's column. As
+a 30 um plain channel it carried about 117 nets for roughly 70 vertical
+tracks and overflowed (run top-4). The 60 um come out of the vertical arm of
+the cross, so the die keeps its size.
 
 Pins
 ~~~~

@@ -163,3 +163,83 @@ The antenna repair after this global routing placed 1,151 diodes and was
 still running its incremental passes more than 25 minutes later, when the
 run had to stop. Detailed routing did not run, so the top has no routed
 layout, no GDS and no sign-off run from top-3.
+
+top-4
+-----
+
+The frozen RTL with the lane pin plan of commit f813643, where the skew ports
+moved to the lane's east edge, and otherwise the floorplan and settings of
+top-3. The top started from the lane's abstract written at its floorplan.
+Its pins are those of the routed lane-4 abstract, and its obstruction
+reached 0.3 um further west. Placement legalised every cell and met setup at
+ss with ideal clocks (+0.65 ns). Global routing was
+tried on the placed top, without the clock tree, with 10 extra iterations::
+
+    met1            297507        108046           36.32%             6 /  1 / 2576
+    met2            319919        134219           41.95%             1 /  9 / 4343
+    met3            339797         93035           27.38%             6 /  1 / 1136
+    met4            218709         40914           18.71%             1 /  5 / 1780
+    met5             55275          8222           14.87%             2 /  0 / 346
+    Total          1231207        384436           31.22%            16 / 16 / 10181
+
+Top-3 had overflowed by 18,587 with as many iterations, after its tree.
+Counted by where each overflowed gcell lies, 2,374 units were over the
+northern lanes, 4,588 over the upper banks and 1,824 in open area. Most of it
+sat around the two places where a northern lane's south edge meets the upper
+bank (1,876 and 1,951 in the two 200 um squares there). At those places the 30 um plain channel between the lane and the
+bank is the only short way from the band beside the lanes to the skew map's
+column. 117 nets crossed the western one: buffers of the crossbar for
+``u_lane0``, scan nets between them and the skew controller, template and
+command nets, and skew loads for ``u_lane3``. The channel holds about 65
+met2 and 32 met4 tracks, less a power strap.
+
+For top-5 each lane stands 60 um from its banks, with rows in between, and
+the vertical arm narrows from 213 to 153 um, so the die keeps its size. The
+runs of top flops ahead of each lane chain follow a nearest-neighbour path
+instead of the order of distance from the lane's pin. The clock tree,
+detailed routing and sign-off were not run on top-4.
+
+top-5
+-----
+
+The frozen RTL with the lane-4 views and the floorplan of commit (this
+run's), in which each lane stands 60 um from its banks and the vertical arm
+of the cross is 153 um wide. The space between a lane and its banks holds
+rows, so no row piece was removed, and the plan check passed with the gap
+holding cells::
+
+    plan: u_bank0    u_bank0/u_sram               MX     695.520   907.400  1175.300  1304.900
+    plan: 0 row pieces removed from the plain channels
+    check_plan: all passed
+
+Placement met setup at ss with ideal clocks (+0.71 ns). The tree builder
+put the four lanes on a macro tree, and the ten SRAM clock pins were joined
+to the register tree after it. Repair after the tree resized two cells for
+one setup miss and inserted 47 hold buffers.
+
+Global routing still overflowed, by 6,180 after 10 extra iterations::
+
+    met1            294379        100475           34.13%             4 /  1 / 1431
+    met2            319119        121495           38.07%             1 /  8 / 2554
+    met3            337832         90678           26.84%             5 /  1 / 878
+    met4            218240         44584           20.43%             1 /  5 / 1296
+    met5             54781          6991           12.76%             1 /  0 / 21
+    Total          1224351        364223           29.75%            12 / 15 / 6180
+
+In 200 um squares, the overflow sits at the two places where a northern lane
+meets the upper bank (1,303 and 1,119) and in the middle of the cross beside
+``u_bank0`` (655 and 359), where the crossbar and the bank pipelines are
+packed (top_congestion.png). In the gap beside ``u_lane0`` the buffers of
+the crossbar for that lane now sit in the widened space, so their own nets
+crowd it. Trials on this placement showed that more iterations do not help:
+with 20 extra iterations the overflow rose to 5,528 from 4,847 at 10 (met2
+and met4 adjustments of 0.25 and 0.05), and with 30 on the placed design it
+rose to 14,655 from 4,647. The router also started its iterations again each
+time it dropped a clock net's double-spacing rule, so the rules are now
+taken off the 12 clock nets before routing. Its antenna repair ran for over
+20 minutes in its incremental passes without ending, so antennas are
+repaired after detailed routing instead.
+
+With the routing detours, the worst setup slack at ss after global routing
+is -1.93 ns (TNS -890 ns). The worst path is in the pipeline of
+``u_bank0``, where one net of 0.77 pF has a transition of 5 ns.

@@ -68,11 +68,23 @@ sdc = ["flow/top/func.sdc"]
 name = "shift"
 sdc = ["flow/top/shift.sdc"]
 
+# The kit's SRAM abstracts carry no antenna data. The flow's copies give
+# every input a gate area, so the layout is judged against the same views
+# that its antenna repair saw.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/top/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/top/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+# The SRAM views limit address and mask pins to 0.04 ns, which no driver meets
+# at the slow corner. The SDC's 0.75 ns holds there instead.
+[[timing.macro_pin]]
+name = ["u_bank*/u_sram/addr0*", "u_bank*/u_sram/addr1*", "u_bank*/u_sram/wmask0*",
+        "u_skew_map/u_sram/addr0*", "u_skew_map/u_sram/addr1*", "u_skew_map/u_sram/wmask0*"]
+reason = "the SRAM views' 0.04 ns transition limit on address and mask pins is met by no cell at the slow corner"
 
 [[macro]]
 name = "dtof_lane"

@@ -64,16 +64,23 @@ export HOLD_SLACK_MARGIN = 0.05
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
-# Global routing of the top still overflows, mostly over the northern lanes
-# and the banks (run top-3). It is allowed to go on, so that detailed
-# routing and sign-off count what is left.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
-# Detailed routing stops after 16 passes, and the final report and sign-off
-# count the violations left.
-export DETAILED_ROUTE_END_ITERATION = 16
+# Global routing of the top still overflows where the northern lanes meet
+# the upper banks and in the middle of the cross (run top-5), and more
+# iterations raised the overflow again. It is allowed to go on, so that
+# detailed routing and sign-off count what is left.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Detailed routing starts from about 61,000 violations, which the global
+# overflow leaves (run top-5). It stops after 10 passes, and the final report
+# and sign-off count the violations left. Antenna repair after it would run
+# the passes again.
+export DETAILED_ROUTE_END_ITERATION = 10
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Repair after global routing buffered long wires where they cross a lane or
 # an SRAM, with no row within reach, and legalisation failed (DPL-0036).
 # Timing was met after the tree, and the final report and sign-off judge it.
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/antenna.tcl
+# Antenna repair after global routing ran its incremental passes through
+# the overflow for over 20 minutes without ending (runs top-3 and top-5),
+# so the top has no antenna repair while the overflow stands.
+export SKIP_ANTENNA_REPAIR = 1
 export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre

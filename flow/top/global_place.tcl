@@ -32,11 +32,34 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set pool {}
     foreach entry [lrange $by_distance $prefix end] { lappend pool [lindex $entry 1] }
 
-    # farthest first, so the run ends beside the lane's pin
+    # A nearest-neighbour path out from the lane's pin, stitched from its far
+    # end. Taken in order of distance from the pin, neighbours in the run
+    # could lie on opposite sides of a lane or a bank.
+    set left {}
+    foreach entry $chosen { lappend left [lindex $entry 1] }
+    set path {}
+    while {[llength $left] > 0} {
+        set best 0
+        set best_distance -1
+        set index 0
+        foreach flop $left {
+            lassign [$flop getLocation] fx fy
+            set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        set flop [lindex $left $best]
+        set left [lreplace $left $best $best]
+        lappend path $flop
+        lassign [$flop getLocation] x y
+    }
+
     $lane_pin disconnect
     set net [chain_head_net "scan_in\[$chain\]"]
-    foreach entry [lsort -integer -decreasing -index 0 $chosen] {
-        set flop [lindex $entry 1]
+    foreach flop [lreverse $path] {
         [$flop findITerm SCD] connect $net
         set net [output_net $flop Q]
     }

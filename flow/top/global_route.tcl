@@ -23,3 +23,15 @@ if {[info commands ::flow_global_route] eq ""} {
         uplevel 1 [list ::flow_global_route {*}$args]
     }
 }
+
+# With overflow left, the router drops the tree's double-spacing rules one
+# clock net at a time and starts all its iterations again, which took longer
+# than the routing itself (run top-5). The rules are dropped here at once.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "global route: non-default rule taken off $ndr_nets clock nets"

@@ -7,6 +7,10 @@ namespace eval ::plan {
     variable margin_x 10.12
     variable margin_y 10.88
     variable channel 30.0
+    # Each lane stands this far from the banks beside it, and the space holds
+    # logic. A 30 um plain channel there was the only short way from the band
+    # between two lanes to the skew map's column, and overflowed (run top-4).
+    variable bank_gap 60.0
     variable cross_width 90.0
     variable cross_height 160.0
     variable slice_strip 50.0
@@ -56,7 +60,7 @@ proc ::plan::size_die {} {
     variable skew_master
     variable margin_x
     variable margin_y
-    variable channel
+    variable bank_gap
     variable cross_width
     variable cross_height
     variable slice_strip
@@ -69,7 +73,7 @@ proc ::plan::size_die {} {
     lassign [master_size $bank_master] bank_width bank_height
     lassign [master_size $skew_master] skew_width skew_height
 
-    set width [expr {2 * $margin_x + 2 * $lane_width + 2 * $channel + 2 * $bank_width + $cross_width}]
+    set width [expr {2 * $margin_x + 2 * $lane_width + 2 * $bank_gap + 2 * $bank_width + $cross_width}]
 
     # centre column from the north edge down to the PLL keep-out, which takes an eighth of the height
     set stack [expr {2 * $margin_y + $slice_strip + $skew_height + 2 * $write_strip \
@@ -112,7 +116,7 @@ proc ::plan::placements {} {
     variable lane_master
     variable bank_master
     variable skew_master
-    variable channel
+    variable bank_gap
     variable cross_width
     variable cross_height
     variable slice_strip
@@ -133,8 +137,8 @@ proc ::plan::placements {} {
     dict set place u_lane1 [list $east_lane_x $north_lane_y MY]
     dict set place u_lane2 [list $east_lane_x $core_y0 R180]
 
-    set west_bank_x [snap_down [expr {$core_x0 + $lane_width + $channel}] $site_width $core_x0]
-    set east_bank_x [snap_up [expr {$east_lane_x - $channel - $bank_width}] $site_width $core_x0]
+    set west_bank_x [snap_down [expr {$core_x0 + $lane_width + $bank_gap}] $site_width $core_x0]
+    set east_bank_x [snap_up [expr {$east_lane_x - $bank_gap - $bank_width}] $site_width $core_x0]
 
     set skew_top [snap_down [expr {$core_y1 - $slice_strip}] $sram_grid $sram_grid_offset]
     set skew_y [expr {$skew_top - $skew_height}]
