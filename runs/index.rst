@@ -24,12 +24,22 @@ top-2    top     global route        8d61516        not       not        not run
 top-3    top     detailed routing    8d61516        +0.073    0          +0.053      38,680     not run     4,706,769
                  not ended                          (flat,               (flat,
                                                     estimate)            estimate)
+lane-4   lane    GDS, whole          8d61516        +0.071    0          +0.062      0          0           391,375
+                 sign-off run,
+                 SIGNOFF PASS
+top-4    top     global route        8d61516        +0.65     0          not run     10,181     not run     4,706,769
+                 trial on the                       (placed)             (trial)
+                 placed top
+top-5    top     GDS, whole          8d61516        -1.36     -440       -0.23       6,180      19,007      4,706,769
+                 sign-off run,
+                 SIGNOFF FAIL
 =======  ======  ==================  =============  ========  =========  ==========  =========  ==========  ==============
 
 (*) lane-1 ran on the lane RTL as it stood just before that commit; lane-2
 on the committed RTL.
 
-Records: lane-1 to lane-3 in lane.rst, top-1 to top-3 in top.rst. Pictures:
-lane_place.png (lane-3, placed), lane_final.png (lane-3, routed metals),
-top_place.png (top-3, placed) and top_congestion.png (top-3, gcells that
-overflowed in global routing, in red).
+Records: lane-1 to lane-4 in lane.rst, top-1 to top-5 in top.rst. Pictures:
+lane_place.png (lane-3, placed), lane_final.png (lane-4, routed metals),
+top_place.png (top-5, placed), top_congestion.png (top-5, gcells that
+overflowed in global routing, in red) and top_final.png (top-5, routed
+metals).

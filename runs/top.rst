@@ -202,9 +202,9 @@ detailed routing and sign-off were not run on top-4.
 top-5
 -----
 
-The frozen RTL with the lane-4 views and the floorplan of commit (this
-run's), in which each lane stands 60 um from its banks and the vertical arm
-of the cross is 153 um wide. The space between a lane and its banks holds
+The frozen RTL with the lane-4 views and the floorplan and settings of
+commit e9bd132, in which each lane stands 60 um from its banks and the
+vertical arm of the cross is 153 um wide. The space between a lane and its banks holds
 rows, so no row piece was removed, and the plan check passed with the gap
 holding cells::
 
@@ -243,3 +243,41 @@ repaired after detailed routing instead.
 With the routing detours, the worst setup slack at ss after global routing
 is -1.93 ns (TNS -890 ns). The worst path is in the pipeline of
 ``u_bank0``, where one net of 0.77 pF has a transition of 5 ns.
+
+Two trials on scratch copies, placed again and routed globally without the
+tree (10 extra iterations), point at the next changes. With the lanes'
+crossbar ports 300 um further west along the south edge, which moves the
+crossbar buffers of ``u_lane0`` and ``u_lane1`` away from the upper banks'
+corners, the overflow fell from 4,647 to 2,839. With that and a placement
+density of 0.30 instead of 0.45 it was 3,870, so spreading the cells does
+not help. The trials edited only the lane abstract's pins, and no lane was
+built with them. What is left in the middle of the cross are the bank
+pipelines' exponent tables and the crossbar's multiplexers, in the gcells
+beside the inner corner of ``u_bank0``.
+
+Detailed routing started from 61,063 violations, and a pass took 10 to 15
+minutes, so it was stopped after four passes with 19,007. The top reached
+GDS, and the whole sign-off run failed on routing, DRC, LVS (216 shorts),
+antennas (886 nets, no repair), timing and slew::
+
+    SIGNOFF FAIL dtof_top (not signed off): 7 passed
+
+=========================================  ===========
+figure (top-5, sign-off)                   value
+=========================================  ===========
+setup slack, func, ss                      -1.36 ns, 987 endpoints
+hold slack, func, ss                       -0.23 ns
+router violations left                     19,007
+antenna violations                         886 nets
+port skew at ss                            0.64 ns
+=========================================  ===========
+
+Thirteen checks failed only because their pending rows, written for top-3,
+had nothing left to judge. The pending list now holds the failures of this
+run. The project's own checks on the routed top: scan shift through all
+ten chains and the latency simulation pass, the layout check finds no
+cell and no wire in the PLL keep-out, and flat timing fails with five
+negative worst slacks. The route is not a hand-off layout. The next run
+moves the lanes' crossbar ports west along the south edge (trial above)
+and must bring global routing to no overflow before detailed routing.
+Picture: top_final.png (routed metals).

@@ -70,10 +70,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 # detailed routing and sign-off count what is left.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 # Detailed routing starts from about 61,000 violations, which the global
-# overflow leaves (run top-5). It stops after 10 passes, and the final report
-# and sign-off count the violations left. Antenna repair after it would run
-# the passes again.
-export DETAILED_ROUTE_END_ITERATION = 10
+# overflow leaves, and a pass took 12 minutes (run top-5). It stops after
+# three passes, and the final report and sign-off count the violations left.
+# Antenna repair after it would run the passes again.
+export DETAILED_ROUTE_END_ITERATION = 3
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Repair after global routing buffered long wires where they cross a lane or
 # an SRAM, with no row within reach, and legalisation failed (DPL-0036).
