@@ -21,7 +21,8 @@ module top_event_slice (
     logic        ready;
     logic        head_waiting;
     logic        spare_full;
-    logic [15:0] spare;
+    logic [15:1] head;
+    logic [15:1] spare;
     logic        credit_return;
     logic [2:0]  credits;
 
@@ -70,14 +71,18 @@ module top_event_slice (
     // head and spare words
     always_ff @(posedge clk) begin
         if (!head_waiting) begin
-            lane_data <= spare_full ? spare : ev_data;
+            head <= spare_full ? spare : ev_data[15:1];
         end
         if (head_waiting || spare_full) begin
             if (event_in) begin
-                spare <= ev_data;
+                spare <= ev_data[15:1];
             end
         end
     end
+
+    // Bit 0 is not stored. The spare only takes events, whose bit 0 is 0, and
+    // the lane never reads bit 0 of the word it is sent.
+    assign lane_data = {head, 1'b0};
 
     assign drained = !head_waiting && !spare_full && !lane_valid && available == 3'd4;
 
