@@ -96,4 +96,11 @@ lib = { slow = "build/views/dtof_lane_slow.lib", fast = "build/views/dtof_lane_f
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps every flop for its scan twin and stitches the top's flops into all ten chains after placement"
+reason = "the flow swaps every flop for its scan twin after placement, stitches the top's flops into all ten chains and rewires each lane's scan_in pins to the end of a run of them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_reset_sync.stage1", "u_reset.u_reset_sync.rst_sync_n"]
+modes = ["func"]
+reason = "rst_n is the asynchronous reset that the specification gives the block. It clears both stages of the synchroniser at once, and its release reaches the logic only through the second stage."
