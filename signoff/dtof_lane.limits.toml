@@ -22,3 +22,8 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "met4"
 top_supply_layer = "met4"
+
+# lane outline at RTL freeze: 625.6 um square, 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 391400

@@ -80,8 +80,8 @@ module top_event_slice (
         end
     end
 
-    // Bit 0 is not stored. The spare only takes events, whose bit 0 is 0, and
-    // the lane never reads bit 0 of the word it is sent.
+    // bit 0 is not stored: the spare only takes events, whose bit 0 is 0, and
+    // the lane never reads bit 0 of the word it is sent
     assign lane_data = {head, 1'b0};
 
     assign drained = !head_waiting && !spare_full && !lane_valid && available == 3'd4;

@@ -32,6 +32,9 @@ module top_readout (
     logic        reading;
     logic        dumping;
     logic        header_pending;
+    logic [15:0] header_count;
+    logic [1:0]  header_kind;
+    logic [7:0]  header_row;
     logic [31:0] header;
     logic [9:0]  issue_index;
     logic        issue_finished;
@@ -136,13 +139,20 @@ module top_readout (
 
     always_ff @(posedge clk) begin
         if (readout_start) begin
-            header <= readout_header;
+            header_count <= readout_header[31:16];
+            header_kind <= readout_header[13:12];
+            header_row <= readout_header[7:0];
         end else if (dump_start) begin
-            header <= 32'h0000_2000;
+            header_count <= 16'h0000;
+            header_kind <= 2'b10;
+            header_row <= 8'h00;
         end
         clear_pair <= issue_index[0];
         clear_address <= issue_index[9:2];
     end
+
+    // bits 15:14 and 11:8 are 0 in both headers, so they are not stored
+    assign header = {header_count, 2'b00, header_kind, 4'h0, header_row};
 
     // bank reads and the clear that follows the second read of a word
     always_comb begin
