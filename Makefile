@@ -104,6 +104,7 @@ lane-views: lane-finish
 -include flow/top/top.mk
 include ci.mk
 include signoff.mk
+include handoff.mk
 
 clean:
 	rm -rf $(CLEAN_DIRS)

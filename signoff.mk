@@ -19,6 +19,7 @@ signoff:
 	@echo "own checks:"; cat $(SIGNOFF_LOGS)/*.result
 	@for log in $(SIGNOFF_LOGS)/signoff_*.log; do grep -q "^SIGNOFF PASS" $$log || exit 1; done
 	@! grep -q FAIL $(SIGNOFF_LOGS)/*.result
+	$(MAKE) handoff
 
 signoff-build:
 	$(MAKE) --no-print-directory lane-views
