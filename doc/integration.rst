@@ -2,12 +2,54 @@ Integration notes
 =================
 
 dtof_top is delivered as one hard block in sky130 (sky130_fd_sc_hd cells and
-sky130 SRAM macros) with a 4:3 outline, routed on met1 to met5. It has one
-clock and one asynchronous reset, valid/ready ports on three edges, ten scan
-chains and a keep-out at the south edge for the TDC reference PLL. Its planned
-outline is derived in the Specification, section Floorplan, and will be
-replaced by the size of the routed block. Word formats, registers and protocols are given in the Interface, and
-sizes, floorplan and budgets in the Specification.
+sky130 SRAM macros). It contains four placements of the hardened lane
+partition ``dtof_lane``, four 256 x 32 histogram banks and a 512 x 32 skew
+map. It has one clock, one asynchronous reset, valid/ready ports on three
+edges, ten scan chains and a keep-out for the TDC reference PLL in the middle
+of its south edge. Word formats, registers and protocols are given in the
+Interface, and the derivation of sizes, floorplan and budgets in the
+Specification.
+
+The block is not signed off. The lane is signed off in run lane-4. The top's
+figures below come from run top-5, whose layout reached GDS with 19,007
+detailed routing violations left and fails its sign-off run. The final top
+run has not been made, so every figure marked top-5 is provisional and will
+be replaced by that run's figures. The figures that only the final top run
+can give are left open in the table below.
+
+==================  ==================  =======================================
+figure              ``dtof_lane``       ``dtof_top``
+==================  ==================  =======================================
+sign-off verdict    PASS (lane-4)       open, final top run not made
+                                        (top-5: FAIL)
+DRC                 clean (lane-4)      open, final top run not made
+                                        (top-5: 3,516 violations)
+LVS                 clean (lane-4)      open, final top run not made
+                                        (top-5: 216 shorts)
+antennas            clean (lane-4)      open, final top run not made
+                                        (top-5: 886 nets, no repair run)
+==================  ==================  =======================================
+
+Outline and layers
+------------------
+
+=============  ======================  ==============  =================================
+level          outline (um)            routing layers  supply pins
+=============  ======================  ==============  =================================
+``dtof_top``   2504.24 x 1879.52       met1 to met5    met5, at the west and east edges
+``dtof_lane``  625.60 x 625.60         met1 to met4    met4 straps over the whole height
+=============  ======================  ==============  =================================
+
+The chip sees only ``dtof_top``. Its abstract (``dtof_top.lef``) carries the
+pins and the routing obstructions of the routed block on every layer up to
+met5, with the PLL keep-out left free. The lane's abstract
+(``dtof_lane.lef``) is the view the top was built with. It blocks met1 to
+met4 over the lane's core, so the top crosses a lane on met5 only.
+
+The pin positions, layers and budgets of both levels are listed in Pins of
+dtof_top and Pins of dtof_lane, which are generated from the routed DEF of
+each level. The lanes are placed as u_lane0 R0 (north-west), u_lane1 MY
+(north-east), u_lane2 R180 (south-east) and u_lane3 MX (south-west).
 
 Ports
 -----
@@ -28,41 +70,127 @@ ports                                         edge    direction  neighbour
 ``scan_out``                                  south   out        scan controller
 ============================================  ======  =========  ==================================
 
-The scan pins lie on the south edge outside the PLL keep-out. Exact pin
-positions are those of the block's LEF.
+The scan pins lie on the south edge on both sides of the keep-out and its
+halo, and no pin lies on the keep-out.
+
+Power
+-----
+
+The supply nets are ``VDD`` and ``VSS``, and the SRAMs' ``vccd1`` and
+``vssd1`` are joined to them inside the block. The top's grid has met4 and
+met5 straps, those on met5 running east to west at a pitch of 27.2 um, and
+the lanes and SRAMs hang from the met5 straps by their met4 pins. Every met5
+strap of the top ends in a supply pin at the west and at the east die edge,
+and every one of these pins must be connected to the chip grid. The straps that meet the keep-out
+halo end there, so those are fed from one die edge only.
+
+The static IR drop limit is 3% per rail, counted from the block's supply
+pins. The drops of the two levels add at a lane cell, so the limit is shared
+as 1.0% (18 mV at 1.8 V) inside a lane and 2.0% (36 mV) in the top's grid. The
+chip's own drop to the block's pins comes in addition.
+
+==============  =========  =========================  =========================  ========
+level           share      VDD                        VSS                        run
+==============  =========  =========================  =========================  ========
+``dtof_lane``   1.0%       0.0078% (0.14 mV)          0.0074% (0.13 mV)          lane-4
+``dtof_top``    2.0%       0.30% (5.44 mV)            0.29% (5.22 mV)            top-5
+==============  =========  =========================  =========================  ========
+
+The power comes from the testbench's workload run on the routed netlist at
+the typical corner (tt_025C_1v80), with clk at 12.0 ns.
+
+==================================  ==========  ========  =====================================
+item                                power       run       basis
+==================================  ==========  ========  =====================================
+``dtof_lane``, one placement        15.28 mW    lane-4    extracted layout, signed off
+``dtof_top``, whole block           136.5 mW    top-5     estimate
+four lanes within the top           61.1 mW     lane-4    15.28 mW each from the lane's run
+SRAMs within the top                31.5 mW     top-5     estimate, typical Liberty only
+top's own cells, clock included     43.9 mW     top-5     extracted layout, not final
+==================================  ==========  ========  =====================================
+
+The top's IR analysis counts 3 mW for each histogram bank and 2 mW for the
+skew map (Specification, section Power), so the top's drop is an estimate
+too.
+
+PLL keep-out
+------------
+
+The keep-out is one fifth of the die width by one eighth of its height,
+centred on the south edge, with a 20 um halo.
+
+===================  ================================  ========================
+area                 x (um)                            y (um)
+===================  ================================  ========================
+keep-out             1001.70 to 1502.54                0 to 234.94
+keep-out and halo    981.70 to 1522.54                 0 to 254.94
+===================  ================================  ========================
+
+The block has no cells, no signal routing and no power grid in the keep-out
+and its halo. The layout check of top-5 found no instance, no signal shape and
+no supply shape there. The PLL is placed in the keep-out by chip integration,
+and its nets must enter from the south edge of the die, because the block
+routes none of its signals across the keep-out. The routing blockages that
+the block's own flow places over the keep-out are left out of the abstract,
+and ``make handoff`` fails if any obstruction of the abstract lies on the
+keep-out, or on a routing layer within its halo.
 
 Clock
 -----
 
-``clk`` runs at 12.0 ns in mission mode and at 50.0 ns or slower in scan shift.
-The constraints assume a 50% duty cycle, because the SRAMs write and read at
-the falling edge. Any duty-cycle error must fit in the chip's clock uncertainty.
+``clk`` runs at 12.0 ns in mission mode (func) and at 50.0 ns, 20 MHz, in
+scan shift. The constraints assume a 50% duty cycle, because the SRAMs write
+and read at the falling edge. Any duty-cycle error must fit in the chip's
+clock uncertainty.
 
-The block's port budgets count from the mean clock arrival at its registers,
-not from the ``clk`` pin. The chip's clock tree must therefore deliver ``clk``
-to the block pin early by the block's insertion delay, so that the block's
-registers and the neighbours' registers are clocked together. The insertion
-delay is reported by the block's timing run (``clock_latency_ns``) and will be
-given with the hand-off views.
+The port budgets of each level count from the mean clock arrival at that
+level's registers, not from the ``clk`` pin. The chip's clock tree must
+deliver ``clk`` to the pin early by the block's insertion delay, so that the
+block's registers and the neighbours' registers are clocked together. The
+figures below are the mean arrivals of sign-off, with
+``sky130_fd_sc_hd__buf_2`` driving ``clk`` as the constraints assume.
 
-``clk`` must run while ``rst_n`` is low, because every register except the
-reset synchroniser resets synchronously.
+=============  ====================  ====================  ====================  ========
+level          ss_100C_1v60          ff_n40C_1v95          tt_025C_1v80          run
+=============  ====================  ====================  ====================  ========
+``dtof_lane``  3.11 ns               1.13 ns               1.71 ns               lane-4
+``dtof_top``   6.72 ns               2.30 ns               3.63 ns               top-5
+=============  ====================  ====================  ====================  ========
+
+In flat timing of top-5 with both levels extracted, the late arrival at the
+top's registers spans 6.68 to 7.91 ns at ss (mean 7.05 ns) and 2.28 to
+2.71 ns at ff (mean 2.42 ns), and the lanes' registers lie within that range,
+so the lanes are balanced against the top's tree.
+
+Note that the ``clk`` net from the pin to the first buffers of the tree
+carries 0.385 pF in top-5, because those buffers stand 434 um and 1251 um from
+the pin. With ``sky130_fd_sc_hd__buf_2`` as its driver, the pin alone takes
+2.13 ns and reaches a slew of 2.90 ns at ss. The chip must drive ``clk`` with
+a strong clock buffer next to the pin, and its insertion delay will then be
+smaller than the table states. The top's timing models (``dtof_top_slow.lib``
+and ``dtof_top_fast.lib``) are written without any driving cell, so their
+clock tree path is the block's own. Its range is 1.55 to 4.76 ns at ss and
+1.34 to 1.74 ns at ff in top-5. The final top run will replace these
+figures.
 
 Reset
 -----
 
 ``rst_n`` is active low and may be asserted at any time. It must stay low for
-at least the minimum pulse given in the Interface, section Minimum reset
-pulse, with ``clk`` running. A reset affects the neighbours as follows.
+at least 4 clock cycles (Interface, section Minimum reset pulse) with ``clk``
+running, because every register except the reset synchroniser resets
+synchronously. A reset affects the neighbours as follows.
 
 * ``ev*_ready``, ``cmd_ready`` and ``hist_valid`` drop as soon as ``rst_n``
   falls, and no port transfers a word at an edge where ``rst_n`` is low.
-* After ``rst_n`` rises, the block clears its histogram banks and its skew map.
-  ``cmd_ready`` stays low until the clear has finished.
-* The sequencer must restart at a header word. A ``REG_WRITE`` header whose data
-  word had not been taken is dropped.
-* Every TDC stream must discard its unfinished row and restart at the first
-  event of the next commanded row, because event words carry no row index.
+* After ``rst_n`` rises, the block clears its histogram banks and its skew map
+  in 512 cycles. ``cmd_ready`` stays low until the clear has finished.
+* The sequencer must restart at a header word. A ``REG_WRITE`` header whose
+  data word had not been taken is dropped.
+* Every TDC stream must discard its unfinished row after a reset of the block
+  and restart at the first event of the next commanded row, because event
+  words carry no row index. A stream that went on with its old row would close
+  the next row for its lane with the old row-end word.
 * A read-out or skew dump that was running ends without its ``hist_last``
   word. The packetizer must discard the words it has taken since the last
   header.
@@ -76,11 +204,49 @@ Every stream must deliver a row-end word in every commanded row, also when it
 has no events for that row, because the row does not end until all four
 streams have delivered theirs.
 
+Scan
+----
+
+All registers are on ten scan chains. ``scan_in[2n+1:2n]`` and
+``scan_out[2n+1:2n]`` carry the two chains of lane n, with 212 of the top's
+flops ahead of each lane chain, and ``scan_in[9:8]`` and ``scan_out[9:8]``
+carry the two chains of the top's own logic.
+
+=====  ========================  ======  ==========================
+chain  owner                     flops   of which in the lane
+=====  ========================  ======  ==========================
+0      u_lane0                   1575    1363
+1      u_lane0                   1576    1364
+2      u_lane1                   1575    1363
+3      u_lane1                   1576    1364
+4      u_lane2                   1575    1363
+5      u_lane2                   1576    1364
+6      u_lane3                   1575    1363
+7      u_lane3                   1576    1364
+8      top                       1573
+9      top                       1572
+=====  ========================  ======  ==========================
+
+The 15,749 flops were shifted through all ten chains by the scan simulation
+on the routed netlist of top-5 (SCAN PASS), and the lane's two chains on the
+routed netlist of lane-4.
+
+1. Hold ``rst_n`` high for the whole test, because the reset synchroniser's
+   flops are in a chain and reset asynchronously.
+2. Set ``scan_en`` to 1 and shift with ``clk`` at 20 MHz or slower.
+3. Set ``scan_en`` to 0 for the capture pulses, which are timed in mission mode.
+4. Reset the block before mission use.
+
+The scan pins are budgeted at 20.0 ns in shift and 6.0 ns in func. The SRAMs
+are not in any chain and have no built-in self-test. Shifting may write them,
+which is why the reset and its clear must follow a scan test.
+
 Port budgets
 ------------
 
-The block is signed off with the outside budgets of the Specification, section
-Port budgets. A neighbour must meet them as follows.
+The block is timed against the outside budgets of the Specification, section
+Port budgets, which the pin tables repeat for every port. A neighbour
+must meet them as follows.
 
 * On an input, the neighbour's clock-to-output and wire to the block's pin take
   at most the outside budget after the mean clock arrival, and the data does
@@ -96,70 +262,76 @@ Port budgets. A neighbour must meet them as follows.
   than this load allows must place a buffer next to the block's pin, and its
   delay counts in the neighbour's share.
 
-PLL keep-out
-------------
+Timing
+------
 
-The keep-out is centred on the south edge and is sized in the Specification,
-section Floorplan. The block has no cells, no signal
-routing on met1 to met5 and no power grid inside the keep-out and its halo.
-The PLL is placed there by chip integration. Its connections must enter from
-the south edge of the die, because no block pin lies on the keep-out and the
-block routes none of its signals across it. The block's abstract view must
-leave the keep-out free of obstructions, which is to be checked on the
-hand-off LEF.
+Flat timing of both levels, with the sign-off SPEF of each, gives the worst
+slacks below in ns (top-5 with lane-4). The lane columns hold the worst path
+through any lane port, over the four placements.
 
-Power
------
+=====  ======  ======  ======  ================  ===============  =================  ================
+mode   corner  setup   hold    lane input setup  lane input hold  lane output setup  lane output hold
+=====  ======  ======  ======  ================  ===============  =================  ================
+func   ss      -1.356  -0.225  0.337             0.571            1.901              0.392
+func   ff      3.378   -0.121  8.013             0.151            4.298              0.030
+shift  ss      4.700   -0.225  38.337            0.571            25.901             0.392
+shift  ff      9.465   -0.121  46.013            0.151            28.298             0.030
+=====  ======  ======  ======  ================  ===============  =================  ================
 
-The supply nets are ``VDD`` and ``VSS``. The SRAMs' ``vccd1`` and ``vssd1`` are
-joined to them inside the block. The block's supply pins are on met5 at both
-ends of every met5 strap, which run east to west, so they lie on the west and
-east edges. Each pin must be connected to the chip grid.
+The negative slacks of the whole block lie inside the top, and every path
+through a lane port meets its budget. The worst setup path drives a net of
+0.3 pF that the unfinished routing detoured, and the worst hold path is a scan
+path between two flops of the bank 0 pipeline whose clocks arrive 1.5 ns
+apart. The lane alone meets setup by 0.071 ns at ss and hold by 0.062 ns at
+ff (lane-4, sign-off). The block's sign-off timing will be given by the final
+top run, which has not been made.
 
-The static IR drop of 3% per rail is spent inside the block, counted from its
-supply pins. The chip's own drop to those pins comes in addition. The block's
-power will be taken from the workload run on the final netlist at the typical
-corner, with 3 mW for each histogram bank and 2 mW for the skew map, which are
-estimates.
-
-Scan
-----
-
-All registers are on ten scan chains. ``scan_in[2n+1:2n]`` and
-``scan_out[2n+1:2n]`` carry the two chains of lane n, and ``scan_in[9:8]`` and
-``scan_out[9:8]`` the two chains of the top's own logic. The chain lengths come
-from the scan stitching run.
-
-1. Hold ``rst_n`` high for the whole test, because the reset synchroniser's
-   flops are in a chain and reset asynchronously.
-2. Set ``scan_en`` to 1 and shift with ``clk`` at 20 MHz or slower.
-3. Set ``scan_en`` to 0 for the capture pulses, which are timed in mission mode.
-4. Reset the block before mission use.
-
-The SRAMs are not in any chain and have no built-in self-test. Shifting may
-write them, which is why the reset and its clear must follow a scan test.
+The timing models of the top carry ``scan_en`` as a data input, so that one
+model serves both modes. Its setup arc is not a mission path, and the chip
+must hold ``scan_en`` by case analysis in each mode, at 0 in func and at 1 in
+shift.
 
 Hand-off views
 --------------
 
-The Makefile's hand-off target writes the views below from the routed
-databases of both levels.
+``make handoff`` writes the views below into ``build/handoff`` from the routed
+databases of both levels. It first holds every database, GDS and lane view to
+the digest that the last sign-off run of its level recorded, and stops if one
+is missing or differs, because the SPEF and the resolved SDC come from that
+run. ``make signoff`` ends with it.
 
-======================  ======================================================
-view                    content
-======================  ======================================================
-GDS                     ``dtof_lane`` and ``dtof_top``, the top with the lanes
-LEF                     abstract of ``dtof_top``, and of ``dtof_lane`` for the
-                        top's own use
-Liberty                 ``dtof_top`` and ``dtof_lane`` at the slow, fast and
-                        typical corners
-netlist                 flat netlist of the whole block
-SPEF                    each level at each corner
-SDC                     each level in the func and shift modes, with the port
-                        budgets
-======================  ======================================================
+=====================================  ========================================================
+file                                   content
+=====================================  ========================================================
+``gds/dtof_top.gds``                   the block, with the four lanes and five SRAMs merged
+``gds/dtof_lane.gds``                  the lane partition
+``lef/dtof_top.lef``                   abstract of the block for the chip
+``lef/dtof_lane.lef``                  abstract of the lane, as the top used it
+``lib/dtof_top_{slow,fast}.lib``       timing models of the block at ss and ff, one corner a
+                                       session, without any driving cell
+``lib/dtof_lane_CORNER.lib``           timing models of the lane at slow, fast and typical,
+                                       as the top used them
+``netlist/dtof_top_flat.v``            the block with the lane's module, the netlist of flat
+                                       timing (antenna diodes kept, fill and taps left out)
+``netlist/dtof_top_flat_power.v``      the same with supply pins and every cell
+``netlist/dtof_{top,lane}.v``          each level's own netlist, with ``_power`` for the
+                                       version with supply pins
+``spef/dtof_{top,lane}_CORNER.spef``   each level at ss_100C_1v60, ff_n40C_1v95 and
+                                       tt_025C_1v80, as sign-off extracted it
+``sdc/dtof_{top,lane}/``               the func and shift SDC as written, and under
+                                       ``resolved/`` as sign-off read them at each corner
+``sdc/dtof_{top,lane}_budgets.csv``    the port budgets of each level
+``pins/pins_{top,lane}.rst``           the pin tables
+``timing/flat_MODE_CORNER.rpt``        worst paths of flat timing, whole block and through
+                                       each lane's inputs and outputs, func and shift, ss and ff
+``manifest.sha256``                    digest of every file above
+=====================================  ========================================================
 
-The pin plan and the flat timing reports are delivered with them.
+The SDC as written reads the sign-off tool's ``sdc.tcl`` to find the mean clock
+arrival. The resolved SDC needs nothing else, because it names the register
+whose arrival is the mean. The SPEF files set ``|`` as their hierarchy
+divider in the header. The top's abstract carries no antenna data, so
+antennas on the chip's nets into the block must be checked on the merged GDS.
 
 Known limits
 ------------
@@ -167,11 +339,14 @@ Known limits
 * The SRAMs have a Liberty view at typical conditions only (tt, 1.8 V, 25 C).
   They are timed at every corner with a 10% derate, so every figure that rests
   on them is an estimate. That covers the half-cycle read path, the bank write,
-  the skew map paths and the SRAM power.
+  the skew map paths, the top's timing models, the SRAM power and the top's IR
+  drop.
 * The SRAM Liberty limits the input slew of ``addr0``, ``addr1`` and ``wmask0``
   to 0.04 ns, which no driver meets at the slow corner, and its tables end at
   0.04 ns of slew and 27.6 fF of load. The flow uses a copy without that slew
   limit, and delays beyond the tables are extrapolated.
 * The SRAM simulation model drives read data 3 ns after the falling edge, a
   value its authors call arbitrary.
-* The skew map is lost at every reset and must be restored by register writes.
+* The top of run top-5 is not a clean layout. Its GDS holds routing
+  violations and LVS shorts, and its views are for floorplanning and timing
+  trials of the chip only, until the final top run replaces them.
