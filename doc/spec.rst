@@ -63,8 +63,17 @@ top    reset                   synchroniser and registered copies
 =====  ======================  ===============================================================
 
 The planned sizes are 18,000 cells for a lane and 14,000 for the top's own
-logic. Both are estimates and will be replaced by the counts of the first
-synthesis.
+logic. The sign-off limits hold twice these estimates as a ceiling, because
+synthesis settings alone move the count by about half.
+
+=======  ========  =================================================  ===================
+level    estimate  measured                                           run
+=======  ========  =================================================  ===================
+lane     18,000    14,325 (first synthesis), 24,785 (ABC area script  lane-1, lane-5
+                   for the multipliers)
+top      14,000    13,933 (first synthesis), 24,453 (area script),    top-1, top-5, top-8
+                   14,567 (speed script)
+=======  ========  =================================================  ===================
 
 Data flow
 ---------
@@ -522,9 +531,11 @@ die height                                         1867.5
 
 These sizes were planned from the estimated lane outline. The floorplan
 script derives the die from the lane outline and the SRAM sizes, with a
-horizontal arm of 160 um, write strips of 90 um, an event slice strip of
-50 um and 60 um between each lane and its banks, which gives 2504.24 x
-1879.52 um with the 625.6 um lane and a vertical arm of 153 um. The first
+horizontal arm of 195 um, an upper write strip of 90 um, 55 um between the
+lower banks and the keep-out halo, an event slice strip of 50 um and 60 um
+between each lane and its banks, which gives 2504.24 x 1879.52 um with the
+625.6 um lane and a vertical arm of 153 um. The horizontal arm was 160 um
+and the lower strip 90 um until run top-8, when the arm's met3 ran full. The first
 top run had an arm of 100 um and strips of 80 um in a die of 2386.48 x
 1792.48 um, and its global routing overflowed in the bank cluster and the
 strips around it (runs top-1 and top-2).
@@ -532,28 +543,85 @@ strips around it (runs top-1 and top-2).
 Bank cluster
 ~~~~~~~~~~~~
 
-The banks form a 2 x 2 cluster. The orientations turn every bank's ``dout1``,
-``clk1`` and ``csb1`` toward the cross-shaped channel in the middle of the
-cluster, where the crossbar sits.
+The banks form a 2 x 2 cluster around a cross-shaped channel. In the
+macro's own frame ``dout1`` and ``clk1`` lie on the north edge, ``din0``,
+``wmask0`` and ``clk0`` on the south edge, ``addr0``, ``csb0`` and ``web0`` on
+the west edge, and ``csb1`` with ``addr1[3:1]`` on the east edge. The
+other ``addr1`` bits sit near the east end of the north and south edges.
+The orientations turn every bank's read data toward the horizontal arm and
+its write port toward the vertical arm.
 
-============  ===========  ===========
-bank          position     orientation
-============  ===========  ===========
-``u_bank0``   upper left   FS
-``u_bank1``   upper right  S
-``u_bank2``   lower left   N
-``u_bank3``   lower right  FN
-============  ===========  ===========
+============  ===========  =====================  =======================  ==========================  ===========================
+bank          orientation  dout1, clk1            addr0, csb0, web0        din0, wmask0, clk0          addr1[3:1], csb1
+============  ===========  =====================  =======================  ==========================  ===========================
+``u_bank0``   S            horizontal arm         vertical arm             upper write strip           west gap
+``u_bank1``   FS           horizontal arm         vertical arm             upper write strip           east gap
+``u_bank2``   FN           horizontal arm         vertical arm             lower strip                 west gap
+``u_bank3``   N            horizontal arm         vertical arm             lower strip                 east gap
+============  ===========  =====================  =======================  ==========================  ===========================
 
-In the macro's LEF, ``dout1``, ``clk1`` and ``addr1[0]`` lie on the edge that
-faces the horizontal arm, and ``csb1`` and ``addr1[3:1]`` on the side edge that
-faces the vertical arm. ``addr1[7:4]`` sit on the outer edge at the corner next
-to the vertical arm, beside the write strip. The vertical arm therefore carries
-eight address bits for each bank along its full height. ``din0``, ``wmask0``
-and ``clk0`` face the outer write strip, where the add stage sits, and
-``addr0``, ``csb0`` and ``web0`` lie on the outer side edge within 171 um of the
-strip. The ``dout1`` pins drive at most 27.6 fF, so each read data register is
+Each pin group belongs to one stage of the bank pipeline.
+
+====================================================  =======================================================
+pins                                                  driven by or loading
+====================================================  =======================================================
+``addr1``, ``csb1``                                   the crossbar's grant (edge 1) or the read-out address
+``dout1``                                             the read data register (edge 3), within 50 um
+``din0``, ``wmask0``, ``addr0``, ``csb0``, ``web0``   the add and forward stage, from the edge 3 registers
+``clk0``, ``clk1``                                    leaves of the register tree
+====================================================  =======================================================
+
+``dout1`` and ``din0`` lie on opposite edges, so every bank's
+read-modify-write loop runs 397.5 um around its macro. With the write port
+on the vertical arm it stays inside the cross. Until run top-7 the write
+ports faced the gaps beside the lanes, and those gaps also carry all the
+traffic between the bands and the north strip (the skew write-back of the
+southern lanes, the commands into the skew map controller and the dump into
+the read-out unit). The read address bits that now face the gaps are nine
+nets a bank.
+
+A quarter turn would put ``dout1`` and ``din0`` on the side edges, where met5
+could carry the write data straight over the macro. It was not taken,
+because the macro's supply ring has its met4 stripes on the side edges and
+its met3 stripes on the others. Turned, the met4 stripes would run east to
+west under the met5 straps, and the grid could reach them only where a strap
+happened to lie on a stripe along its whole length.
+
+The ``dout1`` pins drive at most 27.6 fF, so each read data register is
 placed within 50 um of its pins. The same applies to the skew map.
+
+Channels
+~~~~~~~~
+
+Every north to south route on the west side passes either the 60 um gap
+between ``u_lane0`` and ``u_bank0`` or the vertical arm, and the same holds
+on the east side. The table counts the nets that cross a cut through each
+channel against the tracks of the layers that are free there, from global
+routing of the placed top (run top-7, floorplan as built). It was generated
+by ``flow/top/channels.tcl``. A gcell of 6.9 um holds two met5 tracks, and
+the straps take about half of them.
+
+========================================  =========  ================================================
+cut                                       span (um)  nets/tracks by layer
+========================================  =========  ================================================
+west gap at u_lane0's corner              60         met2 76/130, met4 38/65
+east gap at u_lane1's corner              60         met2 83/130, met4 39/65
+west gap at u_lane3's corner              60         met2 52/130, met4 37/65
+east gap at u_lane2's corner              60         met2 74/130, met4 38/65
+vertical arm beside the upper banks       154        met2 138/333, met4 50/166
+vertical arm beside the lower banks       154        met2 105/333, met4 29/166
+west band into the horizontal arm         607        met1 399/1783, met3 247/891, met5 28/178
+east band into the horizontal arm         607        met1 307/1783, met3 234/891, met5 24/178
+horizontal arm below u_bank0              196        met1 210/576, met3 198/288, met5 18/57
+horizontal arm below u_bank1              196        met1 201/576, met3 168/288, met5 20/57
+upper write strip above u_bank0           94         met1 124/276, met3 97/138, met5 18/27
+upper write strip above u_bank1           94         met1 90/276, met3 72/138, met5 12/27
+over u_bank0                              398        met1 14/1169, met3 10/584, met5 0/116
+========================================  =========  ================================================
+
+Global routing holds back 30% of met1, 20% of met2 and 5% of met3 and met4
+for pin access. The met4 straps of the core grid, 1.6 um every 13.6 um,
+take another tenth of met4 in the gaps.
 
 Keep-out and channels
 ~~~~~~~~~~~~~~~~~~~~~

@@ -96,7 +96,7 @@ lib = { slow = "build/views/dtof_lane_slow.lib", fast = "build/views/dtof_lane_f
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps every flop for its scan twin after placement, stitches the top's flops into all ten chains and rewires each lane's scan_in pins to the end of a run of them"
+reason = "the flow swaps every flop for its scan twin after placement and stitches the top's flops into all ten chains, each lane chain going on from its lane's scan_out pin through a run of top flops to the scan_out port"
 
 [[crossing]]
 scheme = "reset"

@@ -39,7 +39,7 @@ set utilization [expr {100 * $cell_area / [$core dx] / [$core dy]}]
 require {abs($utilization - 50) <= 1} [format "starting utilization is %.1f%%" $utilization]
 
 # pin sides
-set groups {event {} middle {} skew {} crossbar {}}
+set groups {event {} middle {} skew {} clock {} crossbar {}}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ne "SIGNAL"} continue
     set name [$bterm getName]
@@ -48,7 +48,7 @@ foreach bterm [$block getBTerms] {
     require {[$layer getRoutingLevel] <= [level met4]} "pin $name is on [$layer getName]"
     if {[regexp {^(ev_|clk$|rst_n$|lane_id|scan_|skew_)} $name]} {
         require {[$box xMax] == [$die xMax]} "pin $name is not on the east edge"
-        set group [expr {[string match ev_* $name] ? "event" : [string match skew_* $name] ? "skew" : "middle"}]
+        set group [expr {[string match ev_* $name] ? "event" : [string match skew_* $name] ? "skew" : $name eq "clk" ? "clock" : "middle"}]
         dict lappend groups $group [$box yMin]
     } else {
         require {[$box yMin] == [$die yMin]} "pin $name is not on the south edge"
@@ -60,9 +60,13 @@ set middle [dict get $groups middle]
 set skew [dict get $groups skew]
 set crossbar [dict get $groups crossbar]
 require {[tcl::mathfunc::min {*}$event] > [tcl::mathfunc::max {*}$middle]} "event pins are not at the north end"
-require {[tcl::mathfunc::min {*}$middle] > [tcl::mathfunc::max {*}$skew]} "skew pins are not below clock, reset and scan"
+require {[tcl::mathfunc::min {*}$middle] > [tcl::mathfunc::max {*}$skew]} "skew pins are not below reset and scan"
 require {[tcl::mathfunc::min {*}$skew] > [$die yMax] / 2} "east edge pins are not in the north half"
-require {[tcl::mathfunc::min {*}$crossbar] > [$die xMax] / 2} "crossbar pins are not in the east half"
+set clock [dict get $groups clock]
+require {abs([lindex $clock 0] - [$die yMax] / 2) < 5 * $dbu} "clk is not at the middle of the east edge"
+# crossbar ports: 300 um or more west of the south-east corner, clear of the bank's write port, and out of the west quarter
+require {[tcl::mathfunc::max {*}$crossbar] <= [$die xMax] - 300 * $dbu} "crossbar pins are within 300 um of the south-east corner"
+require {[tcl::mathfunc::min {*}$crossbar] > [$die xMax] / 4} "crossbar pins reach the west quarter"
 
 # routing layers
 require {$::env(MIN_ROUTING_LAYER) eq "met1"} "MIN_ROUTING_LAYER is $::env(MIN_ROUTING_LAYER)"
@@ -113,7 +117,7 @@ require {$missing == 0} "$missing flops are in no chain"
 require {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1} "chains are unbalanced: $lengths"
 
 utl::info FLW 920 [format "outline %s um, starting utilization %.1f%%, %d signal pins, chains %s" \
-    [microns [$die dx]] $utilization [expr {[llength $event] + [llength $middle] + [llength $skew] + [llength $crossbar]}] $lengths]
+    [microns [$die dx]] $utilization [expr {[llength $event] + [llength $middle] + [llength $skew] + [llength $clock] + [llength $crossbar]}] $lengths]
 if {[llength $failures]} {
     foreach failure $failures { puts "FAIL $failure" }
     utl::error FLW 921 "floorplan and scan plan check failed"

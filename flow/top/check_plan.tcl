@@ -126,7 +126,7 @@ if {[catch {
     check pin_sides [expr {[llength $wrong] == 0 && $count > 0}] "$count pins, misplaced: [lrange $wrong 0 9]"
 
     # macros and their orientation
-    set wanted {u_lane0 R0 u_lane1 MY u_lane2 R180 u_lane3 MX u_bank0 MX u_bank1 R180 u_bank2 R0 u_bank3 MY u_skew_map MX}
+    set wanted {u_lane0 R0 u_lane1 MY u_lane2 R180 u_lane3 MX u_bank0 R180 u_bank1 MX u_bank2 MY u_bank3 R0 u_skew_map MX}
     set macros {}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
@@ -144,7 +144,7 @@ if {[catch {
             "[$inst getName] [$inst getOrient], wanted $orient, fixed [$inst isFixed]"
     }
 
-    # lanes in their corners, banks around the cross with their read ports facing it
+    # lanes in their corners, banks around the cross with read data and write port facing it
     set centre_x [expr {$width / 2}]
     set quadrant {u_lane0 {-1 1} u_lane1 {1 1} u_lane2 {1 -1} u_lane3 {-1 -1} u_bank0 {-1 1} u_bank1 {1 1} u_bank2 {-1 -1} u_bank3 {1 -1}}
     set cross_x [expr {([um [[[dict get $macros u_bank0] getBBox] xMax]] + [um [[[dict get $macros u_bank1] getBBox] xMin]]) / 2}]
@@ -164,14 +164,14 @@ if {[catch {
         set box [$inst getBBox]
         set dout [[$inst findITerm {dout1[0]}] getBBox]
         set clock [[$inst findITerm clk1] getBBox]
-        set select [[$inst findITerm csb1] getBBox]
+        set select [[$inst findITerm csb0] getBBox]
         set dout_y [expr {([um [$dout yMin]] + [um [$dout yMax]]) / 2}]
         set select_x [expr {([um [$select xMin]] + [um [$select xMax]]) / 2}]
         set clock_y [expr {([um [$clock yMin]] + [um [$clock yMax]]) / 2}]
         set near_y [expr {abs([um [$box yMin]] - $cross_y) < abs([um [$box yMax]] - $cross_y) ? [um [$box yMin]] : [um [$box yMax]]}]
         set near_x [expr {abs([um [$box xMin]] - $cross_x) < abs([um [$box xMax]] - $cross_x) ? [um [$box xMin]] : [um [$box xMax]]}]
         check cross_$key [expr {abs($dout_y - $near_y) < 2 && abs($clock_y - $near_y) < 2 && abs($select_x - $near_x) < 2}] \
-            [format "dout1 and clk1 on y %.1f, csb1 on x %.1f, cross edges y %.1f x %.1f" $dout_y $select_x $near_y $near_x]
+            [format "dout1 and clk1 on y %.1f, csb0 on x %.1f, cross edges y %.1f x %.1f" $dout_y $select_x $near_y $near_x]
     }
 
     # gaps between facing hard blocks: a plain channel of 30 um at most, or a region that holds logic
@@ -249,7 +249,7 @@ if {[catch {
         check feeds_$net_name [expr {$west > 0 && $east > 0 && abs($west - $east) <= 8}] "$west west, $east east"
     }
 
-    # scan: ten chains from scan_in to scan_out, each lane chain behind a run of top flops
+    # scan: ten chains from scan_in to scan_out, each lane chain through its lane and then a run of top flops
     set lane_db [odb::dbDatabase_create]
     odb::read_db $lane_db $::env(LANE_RESULTS)/3_place.odb
     set lane_flops 0
@@ -269,18 +269,22 @@ if {[catch {
         set length 0
         set last ""
         set ended 0
-        while {$length <= [llength $flops]} {
+        set through_lane 0
+        while {$length <= [llength $flops] + 4 * $lane_flops} {
             set loads [reach $net]
             set next [lsearch -all -inline -glob $loads */SCD]
+            if {[llength $next] == 0 && "scan_out\[$chain\]" in $loads} {
+                set ended 1
+                break
+            }
             if {$lane_pin ne "" && [llength $next] == 0 && $lane_pin in $loads} {
                 set lane [dict get $macros [file dirname $lane_pin]]
                 set net [[$lane findITerm "scan_out\[[expr {$chain % 2}]\]"] getNet]
-                set loads [reach $net]
-                set ended [expr {"scan_out\[$chain\]" in $loads}]
                 set length [expr {$length + ($lane_flops + $chain % 2) / 2}]
-                break
+                set lane_pin ""
+                set through_lane 1
+                continue
             }
-            if {$lane_pin eq "" && [llength $next] == 0 && "scan_out\[$chain\]" in $loads} { set ended 1; break }
             if {[llength $next] != 1} break
             set last [file dirname [lindex $next 0]]
             lappend on_chain $last
@@ -288,7 +292,8 @@ if {[catch {
             set net [[[$block findInst $last] findITerm Q] getNet]
         }
         lappend lengths $length
-        check scan_$chain [expr {$ended && ![string match *u_reset_sync*stage1* $last]}] "$length flops, last top flop $last"
+        set whole [expr {$ended && ($chain >= 8 || $through_lane) && ![string match *u_reset_sync*stage1* $last]}]
+        check scan_$chain $whole "$length flops, last top flop $last"
     }
     check scan_cover [expr {[llength [lsort -unique $on_chain]] == [llength $flops]}] \
         "[llength [lsort -unique $on_chain]] of [llength $flops] top scan flops on the chains"

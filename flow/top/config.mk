@@ -32,7 +32,11 @@ export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
-export ABC_AREA = 1
+# ABC's area script, which the lane keeps for its multipliers, breaks the
+# top's wide multiplexers into NAND and NOR trees: 24,453 cells against
+# 14,567 with the speed script, which maps them to mux2 and mux4 cells and
+# placed with the same slack (runs top-5 and top-6).
+export ABC_AREA = 0
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/keep.tcl
@@ -49,6 +53,10 @@ export SCAN_CHAINS = 2
 
 # placement
 export PLACE_DENSITY = 0.45
+# Diodes from antenna repair broke the slew limit at the top with a margin
+# of 30% on this kit; 50% held it.
+export SLEW_MARGIN = 50
+export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(COMMON_FLOW)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/supply.tcl
@@ -64,23 +72,6 @@ export HOLD_SLACK_MARGIN = 0.05
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
-# Global routing of the top still overflows where the northern lanes meet
-# the upper banks and in the middle of the cross (run top-5), and more
-# iterations raised the overflow again. It is allowed to go on, so that
-# detailed routing and sign-off count what is left.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
-# Detailed routing starts from about 61,000 violations, which the global
-# overflow leaves, and a pass took 12 minutes (run top-5). It stops after
-# three passes, and the final report and sign-off count the violations left.
-# Antenna repair after it would run the passes again.
-export DETAILED_ROUTE_END_ITERATION = 3
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# Repair after global routing buffered long wires where they cross a lane or
-# an SRAM, with no row within reach, and legalisation failed (DPL-0036).
-# Timing was met after the tree, and the final report and sign-off judge it.
-export SKIP_INCREMENTAL_REPAIR = 1
-# Antenna repair after global routing ran its incremental passes through
-# the overflow for over 20 minutes without ending (runs top-3 and top-5),
-# so the top has no antenna repair while the overflow stands.
-export SKIP_ANTENNA_REPAIR = 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/antenna.tcl
 export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre

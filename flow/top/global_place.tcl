@@ -1,9 +1,11 @@
 source [file join [file dirname [info script]] plan.tcl]
 source $::env(COMMON_FLOW)/scan.tcl
 
-# Ten chains of equal length. Each lane chain starts with a run of the top's
-# own flops nearest to its lane's scan_in pin, and the remaining flops form
-# chains 8 and 9. No chain ends on the first stage of the reset synchronizer.
+# Ten chains of equal length. Each lane chain goes on from its lane's
+# scan_out pin through a run of the top's own flops nearest to that pin, and
+# the remaining flops form chains 8 and 9. The lanes' scan_in pins stay on
+# the top's ports, as in the RTL. No chain ends on the first stage of the
+# reset synchronizer.
 set lane_db [odb::dbDatabase_create]
 odb::read_db $lane_db $::env(LANE_RESULTS)/3_place.odb
 set lane_flops 0
@@ -19,7 +21,7 @@ set prefix [expr {max(0, $length - $lane_flops / 2)}]
 set macros [plan::find_macros]
 for {set chain 0} {$chain < 8} {incr chain} {
     set lane [dict get $macros u_lane[expr {$chain / 2}]]
-    set lane_pin [$lane findITerm "scan_in\[[expr {$chain % 2}]\]"]
+    set lane_pin [$lane findITerm "scan_out\[[expr {$chain % 2}]\]"]
     set x [[$lane_pin getBBox] xCenter]
     set y [[$lane_pin getBBox] yCenter]
     set by_distance {}
@@ -32,9 +34,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set pool {}
     foreach entry [lrange $by_distance $prefix end] { lappend pool [lindex $entry 1] }
 
-    # A nearest-neighbour path out from the lane's pin, stitched from its far
-    # end. Taken in order of distance from the pin, neighbours in the run
-    # could lie on opposite sides of a lane or a bank.
+    # a nearest-neighbour path out from the lane's pin
     set left {}
     foreach entry $chosen { lappend left [lindex $entry 1] }
     set path {}
@@ -56,15 +56,19 @@ for {set chain 0} {$chain < 8} {incr chain} {
         lappend path $flop
         lassign [$flop getLocation] x y
     }
+    if {[llength $path] > 1 && [string match *u_reset_sync*stage1* [[lindex $path end] getName]]} {
+        set path [lreplace $path end-1 end [lindex $path end] [lindex $path end-1]]
+    }
 
     $lane_pin disconnect
-    set net [chain_head_net "scan_in\[$chain\]"]
-    foreach flop [lreverse $path] {
+    set net [odb::dbNet_create $block "[$lane getName]_scan_out_[expr {$chain % 2}]"]
+    $lane_pin connect $net
+    foreach flop $path {
         [$flop findITerm SCD] connect $net
         set net [output_net $flop Q]
     }
-    $lane_pin connect $net
-    utl::info FLW 903 "scan chain $chain: [llength $chosen] top flops ahead of [$lane getName]"
+    connect_chain_tail "scan_out\[$chain\]" $net
+    utl::info FLW 903 "scan chain $chain: [llength $chosen] top flops after [$lane getName]"
 }
 
 # chains 8 and 9: a serpentine through the rest, cut in two

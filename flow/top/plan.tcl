@@ -12,9 +12,14 @@ namespace eval ::plan {
     # between two lanes to the skew map's column, and overflowed (run top-4).
     variable bank_gap 60.0
     variable cross_width 90.0
-    variable cross_height 160.0
+    # The horizontal arm holds the crossbar and the bank pipelines, and its
+    # met3 was full at 160 um (run top-7). The 35 um come from the strip
+    # between the lower banks and the keep-out halo, whose write ports no
+    # longer face it.
+    variable cross_height 195.0
     variable slice_strip 50.0
     variable write_strip 90.0
+    variable lower_strip 55.0
     variable pll_halo 20.0
     variable macro_halo 2.0
 
@@ -65,6 +70,7 @@ proc ::plan::size_die {} {
     variable cross_height
     variable slice_strip
     variable write_strip
+    variable lower_strip
     variable pll_halo
     variable site_width
     variable row_height
@@ -76,7 +82,7 @@ proc ::plan::size_die {} {
     set width [expr {2 * $margin_x + 2 * $lane_width + 2 * $bank_gap + 2 * $bank_width + $cross_width}]
 
     # centre column from the north edge down to the PLL keep-out, which takes an eighth of the height
-    set stack [expr {2 * $margin_y + $slice_strip + $skew_height + 2 * $write_strip \
+    set stack [expr {2 * $margin_y + $slice_strip + $skew_height + $write_strip + $lower_strip \
         + 2 * $bank_height + $cross_height + $pll_halo}]
     set height [expr {max(0.75 * $width, $stack / 0.875, 2 * $lane_height + 2 * $margin_y)}]
     set width [expr {max($width, $height / 0.75)}]
@@ -148,11 +154,15 @@ proc ::plan::placements {} {
     set lower_y [expr {$lower_top - $bank_height}]
     set skew_x [snap_down [expr {($core_x0 + $core_x1 - $skew_width) / 2.0}] $site_width $core_x0]
 
-    # dout1, clk1 and csb1 of every bank face the cross between them
-    dict set place u_bank0 [list $west_bank_x $upper_y MX]
-    dict set place u_bank1 [list $east_bank_x $upper_y R180]
-    dict set place u_bank2 [list $west_bank_x $lower_y R0]
-    dict set place u_bank3 [list $east_bank_x $lower_y MY]
+    # Every bank's dout1 and clk1 face the horizontal arm and its write port
+    # (addr0, csb0, web0) the vertical arm, so that the read-modify-write loop
+    # stays in the cross. With the write ports on the outer edges, they faced
+    # the gaps beside the lanes, which also carry all the traffic between the
+    # bands and the north strip (runs top-6 and top-7).
+    dict set place u_bank0 [list $west_bank_x $upper_y R180]
+    dict set place u_bank1 [list $east_bank_x $upper_y MX]
+    dict set place u_bank2 [list $west_bank_x $lower_y MY]
+    dict set place u_bank3 [list $east_bank_x $lower_y R0]
 
     # read port to the south, towards the skew map controller
     dict set place u_skew_map [list $skew_x $skew_y MX]

@@ -1,3 +1,24 @@
+# clock root buffer beside the pin
+# The tree builder puts the roots of the register and macro trees at their
+# centroids, 434 and 1251 um from the clk pin, and the port's own driver then
+# carried 0.39 pF of root wire (run top-5). A clkbuf_16 at the pin takes it.
+set block [ord::get_db_block]
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] clk_root_buffer]
+set root_net [odb::dbNet_create $block clk_root]
+$root_net setSigType CLOCK
+foreach iterm [$clock_net getITerms] {
+    $iterm connect $root_net
+}
+[$root_buffer findITerm A] connect $clock_net
+[$root_buffer findITerm X] connect $root_net
+set pin [$clock_port getBBox]
+set core [$block getCoreArea]
+$root_buffer setLocation [$core xMin] [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$root_buffer getMaster] getHeight])}]
+$root_buffer setPlacementStatus PLACED
+global_connect
+
 # SRAM clock pins: each gets a buffer of its own beside it, driven from the
 # net that feeds the nearest leaf buffer, so it switches with the registers
 set block [ord::get_db_block]
