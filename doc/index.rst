@@ -14,4 +14,6 @@ Interface                     ports, word formats, registers, protocols and the 
 Design review                 faults found in the plan, their fixes and the runs that cover
                               them
 Integration notes             what chip integration needs to place and connect the block
+Pin plans                     every port of the top and of the lane with its edge, layer,
+                              position and budget, generated from the final layouts
 ============================  ==============================================================

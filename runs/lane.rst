@@ -187,3 +187,49 @@ The project's own checks on this lane::
 The timing views were written from this layout one corner a session.
 
 Picture: lane_final.png (lane-4, routed metals); lane_place.png is still lane-3's.
+
+lane-5
+------
+
+The frozen RTL with a new pin plan (commit 27f85ec). The crossbar ports start
+310 um west of the south-east corner, where the top's global routing had
+overflowed against the upper banks (runs top-5 and top-6), and ``clk``
+enters at the middle of the east edge.
+
+The doubled skew of lane-3 came from the clock pin. The pin plan of lane-3
+moved ``clk`` from the middle of the east edge (y 307.0 um) to its north end
+(y 590.4 um). The clock then ran some 600 um unbuffered to the two tree
+roots, and the tree builder's latency balancing between the register tree
+and the correlator clock gate's tree inserted one delay buffer
+(``[INFO CTS-0036]  inserted 1 delay buffers``), which left the gated
+registers late. On the lane-4 layout at ss with extracted parasitics, the
+1,864 free registers arrived between 3.079 and 3.271 ns and the 863 gated
+ones between 3.244 and 3.479 ns, so the free tree alone spread 0.19 ns, as
+in lane-2. The tree rebuilt on the lane-4 placement with ``clk`` back at
+y 307.0 um gave two delay buffers and means of 3.142 and 3.147 ns (placement
+parasitics, not routed). ``report_clock_skew`` in the flow's reports gives
+the clock gate's enable check against ``reset``, not the register skew.
+
+Detailed routing ended with no violation, and the whole sign-off run
+passed once its figures were recorded::
+
+    SIGNOFF PASS dtof_lane: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+
+=========================================  ===========  ===========
+figure                                     lane-4       lane-5
+=========================================  ===========  ===========
+setup slack, func and shift, ss             +0.071 ns    +0.137 ns
+hold slack, func and shift, ff              +0.062 ns    +0.005 ns
+clock latency at ss (mean)                  3.11 ns      2.77 ns
+clock skew                                  0.38 ns      0.30 ns
+port skew                                   0.20 ns      0.14 ns
+power (testbench workload, tt)              15.3 mW      15.7 mW
+static IR drop                              0.008%       0.009%
+wire length                                 580 mm       583 mm
+=========================================  ===========  ===========
+
+Hold at the fast corner keeps only 5 ps, less than the 50 ps that the flow
+repairs to (``HOLD_SLACK_MARGIN``). Flat timing at the top reads hold inside
+a block a few ps worse, so it is watched there. The project's own checks on
+this lane passed (``tests/scan/run.sh lane``: 2727 flops on 2 chains, SCAN
+PASS; ``tests/layout/run.sh lane``: LAYOUT PASS).

@@ -5,15 +5,15 @@ dtof_lane,bench_cycles,17076
 dtof_lane,bench_events_per_kcycle,1782
 dtof_lane,bench_one_lane_events_per_kcycle,997
 dtof_lane,bench_same_bin_events_per_kcycle,1018
-dtof_lane,cell_area_um2,205087
+dtof_lane,cell_area_um2,205741
 dtof_lane,core_area_um2,385119
 dtof_lane,die_area_um2,391375
 dtof_lane,excepted_endpoints,0
 dtof_lane,exceptions,2
-dtof_lane,hold_slack_ns,0.05896
+dtof_lane,hold_slack_ns,0.004552
 dtof_lane,period_ns,12
-dtof_lane,power_mw,15.2411
-dtof_lane,setup_slack_ns,0.074635
+dtof_lane,power_mw,15.7398
+dtof_lane,setup_slack_ns,0.137117
 dtof_lane,synth_cells,24785
 dtof_lane,timed_endpoints,15414
-dtof_lane,wire_length_um,589132
+dtof_lane,wire_length_um,583058

@@ -281,3 +281,100 @@ negative worst slacks. The route is not a hand-off layout. The next run
 moves the lanes' crossbar ports west along the south edge (trial above)
 and must bring global routing to no overflow before detailed routing.
 Picture: top_final.png (routed metals).
+
+The 216 LVS shorts and the wires on the SRAMs' and lanes' inner metal came
+from the stopped detailed routing, not from the abstracts. Each abstract
+obstructs every shape of its GDS on met1 to met5 and the vias. The only
+shapes outside the SRAM obstructions are stubs of 0.38 x 0.6 um that
+continue the pins themselves, the lane abstract and GDS agree on all 254
+pin shapes, and the met5 straps drop via4 onto every met4 supply pin of the
+lanes and SRAMs. Of 1,802 places where a top wire met a macro's inner metal,
+1,785 lie inside the abstract's obstruction, and the router's report names
+them (4,950 shorts against a macro's obstruction)::
+
+    violation type: Short  srcs: net:bank_write_addr[0] inst:u_bank0/u_sram  on Layer met2
+
+The router's shorts joined 1,092 nets into 163 groups. One group of 620
+nets held both VDD and VSS, through signal wires laid over the banks on met5
+and across the northern lanes' supply pins on met4. The shorts were not
+counted again from the extracted layout, so the figure of 216 itself was not
+reproduced.
+
+top-6
+-----
+
+Global routing trials on scratch copies of the flow (build/exp, not kept),
+each from its own synthesis and placement, with 10 rerouting iterations. The
+lane abstract came from the lane-5 floorplan: crossbar ports 300 um further
+west and ``clk`` at the middle of the east edge.
+
+The flow synthesized the top to 24,453 cells against 13,933 in the RTL's
+own first synthesis. The difference is ABC's area script (``ABC_AREA = 1``,
+set for the lane's multipliers), which maps the crossbar's and the exponent
+tables' wide multiplexers into NAND and NOR trees. The other settings moved
+the count little:
+
+=======================================================  ======  ==============
+synthesis settings                                       cells   placed WNS
+=======================================================  ======  ==============
+area script, no adder map, ``-noabc`` (top-5)            24,453  +0.71 ns
+speed script, stock adder map, ABC in synth              14,512  -0.50 ns
+area script, stock adder map, ABC in synth               24,698  not placed
+area script, no adder map, ABC in synth                  23,695  not placed
+speed script, no adder map, ``-noabc`` (chosen)          14,567  +0.62 ns
+=======================================================  ======  ==============
+
+The stock adder map builds the bank pipeline's 16-bit add from a ripple of
+half adders, 12.03 ns long at ss. Without it the adders keep the
+carry-lookahead map.
+
+=========================================================  ========  ==================
+trial                                                      overflow  GR estimate WNS
+=========================================================  ========  ==================
+top-5 (area script, ports at the corner)                   6,180     not judged
+ports moved (edited abstract), speed script, adder map     2,915     -1.41 ns
+lane-5's abstract, chosen synthesis                        1,758     -1.44 ns
+=========================================================  ========  ==================
+
+Summed in 200 um squares, what was left sat where the northern lanes'
+inner corners meet the upper banks (276 and 315) and in the middle of the
+cross (318 beside ``u_bank0``). More than half of it was over macros, in
+gcells with no capacity, where wires had been pushed across a bank or a
+lane for want of room around it. The worst path at global routing was the
+skew write-back buffer of ``u_lane2``, whose pop logic runs from the
+arbiter in the north strip to the buffer beside the lane and back, over
+wires that repair had not yet buffered.
+
+top-7
+-----
+
+Trials on the top-6 synthesis and lane abstract, aimed at the corners and
+the cross. The nets in the corner squares were traced to their pins. They
+were not the lanes' crossbar buses any more but the traffic between the
+bands and the north strip: the skew write-back of the southern lanes (for
+example ``u_skew_control/g_lane[3].u_wb_buffer/head_data[27]`` at
+(680, 1316) driven from (672, 620)), the command decoder's register data
+into the skew map controller, and the read-out unit's dump path. North of
+a band, the only ways up are the 60 um gap beside the upper bank and the
+vertical arm, and in top-5 and top-6 the upper banks' write ports faced
+those gaps too.
+
+======================================================  ========  ===============
+trial                                                   overflow  GR estimate WNS
+======================================================  ========  ===============
+write ports turned to the vertical arm                  1,329     -2.30 ns
+the same, adjustments met1 0.35, met2 0.25              490       -0.20 ns
+the same, adjustments 0.30, 0.20, 0.05, 0.05            238       -0.34 ns
+the same, horizontal arm 195 um, lower strip 55 um      0         -0.39 ns
+======================================================  ========  ===============
+
+Turning the banks took the write ports out of the gaps and lowered the
+overflow by a quarter. The rest was met4 in the gaps (44 to 51 of 65
+tracks, with straps taking a tenth) and met3 in the horizontal arm (210
+of 237 tracks below ``u_bank0``), so global routing now keeps less of each
+layer back, and the arm gained 35 um from the strip between the lower banks
+and the keep-out halo. The die is unchanged. The specification's floorplan
+section holds the channel table of the last trial, from
+``flow/top/channels.tcl``. The negative estimates at global routing are
+long wires that the flow's repair after global routing, skipped in these
+trials, buffers.
