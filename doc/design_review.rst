@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before design work by working concrete cases through
 it, and only faults that a failing case could show were kept. Rows 1 to 12
 come from the first review, rows 13 to 15 from a second reading of the
-plan, and rows 16 and 17 from the review of the floorplan changes that the
-first top runs called for. Every fix is part of the Specification
+plan, rows 16 and 17 from the review of the floorplan changes that the
+first top runs called for, and rows 20 to 28 from a review of the reworked
+bank cluster, in which the reviewer had only the requirements and the
+specification's floorplan section. Every fix is part of the Specification
 and the Interface. Test names are testbench runs selected by ``+test=NAME``.
 Runs marked planned have not taken place yet.
 
@@ -178,3 +180,74 @@ Runs marked planned have not taken place yet.
        from the vertical arm of the cross. The lane prefixes of the scan
        chains follow a nearest-neighbour path.
      - top global routing (run top-5)
+   * - 20
+     - The channel table came from a global routing trial and had no cut
+       through the 55 um strip between the lower banks and the keep-out
+       halo, where 21 write-side pins of each lower bank can only be reached.
+     - moderate
+     - Cuts through the strip on both sides of the halo; the table is
+       regenerated from the run as built.
+     - ``flow/top/channels.tcl`` on run top-8
+   * - 21
+     - The SRAM's read data comes after the falling edge, but its only
+       Liberty is typical (0.34 to 0.48 ns from ``clk1``), while its
+       behavioural model waits 3 ns and drives ``dout1`` unknown 1 ns after
+       each rising edge. At the slow corner the half cycle could be used up,
+       and timing with the 10% derate would not show it.
+     - serious
+     - Open. Figures of the read path are estimates, and the integration
+       notes say so. A flat timing run with a late derate of 2.0 on the SRAM
+       arcs, and a gate-level run that checks the read data registers never
+       capture an unknown, are planned.
+     - planned
+   * - 22
+     - The die tables still gave the first plan's sizes (2490 x 1867.5 um,
+       a keep-out of about 498 x 234 um) and did not add up to the built die.
+     - minor
+     - Both stacks restated from the floorplan script's values, margins
+       included, with the keep-out at 500.85 x 234.94 um.
+     - top floorplan check (``flow/top/check_plan.tcl``), run top-8
+   * - 23
+     - The text put the blockages on the keep-out alone, while the
+       requirement keeps cells and signal routing out of the halo as well.
+     - minor
+     - The blockages already cover keep-out and halo; the text says so.
+     - layout check (``tests/layout``), run top-8
+   * - 24
+     - The text said the whole write port faced the vertical arm, put
+       ``addr0[0]`` on the west edge, gave the loop as 397.5 um, and counted
+       nine read address nets in each gap.
+     - minor
+     - Corrected: ``addr0[7:1]``, ``csb0`` and ``web0`` face the arm, the
+       write data faces the strip at its end, the loop runs 0.65 to 1.0 mm,
+       and four pins a bank face a gap.
+     - specification, floorplan section
+   * - 25
+     - ``addr1`` is driven from arbitration without a register, and on the
+       upper banks ``addr1[3:1]`` and ``csb1`` land in the gap beside the
+       northern lane's corner.
+     - moderate
+     - Kept, because the bank pipeline's latency is part of the update
+       budget. The gap cuts count these nets, and sign-off timing covers the
+       path at ss.
+     - channel table and sign-off timing, run top-8
+   * - 26
+     - The channel table counted met5 at full pitch and listed met1 and met3
+       over a macro, where only met5 is free.
+     - minor
+     - The text states how tracks are counted and that only met5 is free
+       over a macro.
+     - specification, floorplan section
+   * - 27
+     - The quarter turn was rejected for the supply ring alone, although a
+       macro grid could lay straps on the turned ring.
+     - note
+     - The main reason is stated: a turned bank adds 164.6 um to the centre
+       column and about 19% to the die.
+     - specification, floorplan section
+   * - 28
+     - The 60 um between a lane and its banks is called a space with logic,
+       but the plan named none.
+     - note
+     - The cells placed there are counted from the placed top.
+     - run top-8

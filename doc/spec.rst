@@ -498,58 +498,67 @@ The die is a 4:3 rectangle in three columns. The west column holds ``u_lane0``
 (north, R0) and ``u_lane3`` (south, MX), with the command decoder between them
 at the west edge. The east column holds ``u_lane1`` (north, MY) and ``u_lane2``
 (south, R180), with the read-out and template logic between them at the east
-edge. The width follows from the lanes and the bank cluster.
+edge. The lanes take 1251.2 um of each side column, which leaves 606.6 um
+between them. The centre column holds, from the north edge, the event slices,
+the skew map, the write strip of the upper banks, the bank cluster, the strip
+below the lower banks, and the top logic beside the keep-out.
 
-=====================================  ===========
-item                                   width (um)
-=====================================  ===========
-west column (lane outline)             680
-channel                                30
-two banks of 479.78 um                 959.6
-vertical arm of the cross              110
-channel                                30
-east column (lane outline)             680
-die width, rounded up                  2490
-=====================================  ===========
-
-The height is three quarters of the width, 1867.5 um. The lanes take 1360 um of
-each side column, which leaves about 508 um between them for the command
-decoder and the read-out unit. The centre column holds, from the north edge,
-the event slices, the skew map, the write strip of the upper banks, the bank
-cluster, the write strip of the lower banks, and the top logic beside the
-keep-out.
+The floorplan script derives the die from the lane outline and the SRAM
+sizes. The centre column sets the height, because it must fit above the
+keep-out, which takes one eighth of the height.
 
 =================================================  ============
 item in the centre column                          height (um)
 =================================================  ============
-skew map                                           416.5
+core margins, 2 x 10.88                            21.76
+event slice strip                                  50.0
+skew map                                           416.54
+upper write strip                                  90.0
 two banks of 397.5 um                              795.0
-keep-out of 233.4 um and its 20 um halo            253.4
-event slices, two write strips, horizontal arm     402.6
-die height                                         1867.5
+horizontal arm of the cross                        195.0
+strip below the lower banks                        55.0
+keep-out halo                                      20.0
+sum, above the keep-out                            1643.30
+keep-out, one eighth of the height                 234.94
+die height, in whole rows                          1879.52
 =================================================  ============
 
-These sizes were planned from the estimated lane outline. The floorplan
-script derives the die from the lane outline and the SRAM sizes, with a
-horizontal arm of 195 um, an upper write strip of 90 um, 55 um between the
-lower banks and the keep-out halo, an event slice strip of 50 um and 60 um
-between each lane and its banks, which gives 2504.24 x 1879.52 um with the
-625.6 um lane and a vertical arm of 153 um. The horizontal arm was 160 um
-and the lower strip 90 um until run top-8, when the arm's met3 ran full. The first
-top run had an arm of 100 um and strips of 80 um in a die of 2386.48 x
-1792.48 um, and its global routing overflowed in the bank cluster and the
-strips around it (runs top-1 and top-2).
+The sum is seven eighths of the height (1643.30 / 0.875 = 1878.06 um), and
+the rows round it up. The SRAM top edges are then moved down onto the
+routing grid (0.8 um above a multiple of 6.9 um), which shortens the strips
+above them by up to 6.9 um. Any strip that grows grows the die. The width
+is four thirds of the height, on the site grid, and what the lanes and
+banks leave is the vertical arm.
+
+=================================================  ============
+item across the die                                width (um)
+=================================================  ============
+core margins, 2 x 10.12                            20.24
+two lanes of 625.6 um                              1251.20
+lane to bank, 2 x 60                               120.00
+two banks of 479.78 um                             959.56
+vertical arm of the cross                          153.24
+die width, 4:3 on the site grid                    2504.24
+=================================================  ============
+
+The first plan, from the estimated lane outline of 680 um, had a die of
+2490 x 1867.5 um. The first top run had an arm of 100 um and strips of 80 um
+in a die of 2386.48 x 1792.48 um, and its global routing overflowed in the
+bank cluster and the strips around it (runs top-1 and top-2). The arm was
+160 um and the lower strip 90 um until the trials of run top-7, when the
+arm's met3 ran full.
 
 Bank cluster
 ~~~~~~~~~~~~
 
 The banks form a 2 x 2 cluster around a cross-shaped channel. In the
 macro's own frame ``dout1`` and ``clk1`` lie on the north edge, ``din0``,
-``wmask0`` and ``clk0`` on the south edge, ``addr0``, ``csb0`` and ``web0`` on
-the west edge, and ``csb1`` with ``addr1[3:1]`` on the east edge. The
-other ``addr1`` bits sit near the east end of the north and south edges.
-The orientations turn every bank's read data toward the horizontal arm and
-its write port toward the vertical arm.
+``wmask0``, ``clk0`` and ``addr0[0]`` on the south edge, ``addr0[7:1]``,
+``csb0`` and ``web0`` on the west edge, and ``csb1`` with ``addr1[3:1]`` on the
+east edge. The other ``addr1`` bits sit near the east end of the north and
+south edges. The orientations turn every bank's read data toward the
+horizontal arm, its write address and controls toward the vertical arm, and
+its write data toward the strip beside the vertical arm's end.
 
 ============  ===========  =====================  =======================  ==========================  ===========================
 bank          orientation  dout1, clk1            addr0, csb0, web0        din0, wmask0, clk0          addr1[3:1], csb1
@@ -572,20 +581,23 @@ pins                                                  driven by or loading
 ====================================================  =======================================================
 
 ``dout1`` and ``din0`` lie on opposite edges, so every bank's
-read-modify-write loop runs 397.5 um around its macro. With the write port
-on the vertical arm it stays inside the cross. Until run top-7 the write
+read-modify-write loop runs around its macro, about 0.65 to 1.0 mm from a
+``dout1`` pin through the vertical arm to its ``din0`` pin. With the write
+address on the vertical arm, the loop stays in the cross and the strip at
+its end. Until run top-7 the write
 ports faced the gaps beside the lanes, and those gaps also carry all the
 traffic between the bands and the north strip (the skew write-back of the
 southern lanes, the commands into the skew map controller and the dump into
-the read-out unit). The read address bits that now face the gaps are nine
-nets a bank.
+the read-out unit). The read address pins that now face the gaps are four
+a bank (``addr1[3:1]`` and ``csb1``).
 
 A quarter turn would put ``dout1`` and ``din0`` on the side edges, where met5
-could carry the write data straight over the macro. It was not taken,
-because the macro's supply ring has its met4 stripes on the side edges and
-its met3 stripes on the others. Turned, the met4 stripes would run east to
-west under the met5 straps, and the grid could reach them only where a strap
-happened to lie on a stripe along its whole length.
+could carry the write data straight over the macro. It was not taken. A
+turned bank is 479.78 um tall, which adds 164.6 um to the centre column and,
+at 4:3, about 19% to the die. The macro's supply ring also has its met4
+stripes on the side edges, so turned they would run east to west under the
+met5 straps, and the grid would need straps of its own laid on each
+stripe.
 
 The ``dout1`` pins drive at most 27.6 fF, so each read data register is
 placed within 50 um of its pins. The same applies to the skew map.
@@ -597,9 +609,11 @@ Every north to south route on the west side passes either the 60 um gap
 between ``u_lane0`` and ``u_bank0`` or the vertical arm, and the same holds
 on the east side. The table counts the nets that cross a cut through each
 channel against the tracks of the layers that are free there, from global
-routing of the placed top (run top-7, floorplan as built). It was generated
-by ``flow/top/channels.tcl``. A gcell of 6.9 um holds two met5 tracks, and
-the straps take about half of them.
+routing of the placed top (the last trial of run top-7, on the floorplan as
+built). It was generated by ``flow/top/channels.tcl``. Spans are measured
+between the macro edges, tracks are counted at full pitch, and a net counts
+when one of its routing guides crosses the cut within the span. A gcell of 6.9 um holds two met5 tracks, and the straps
+take about half of them. Over a macro only met5 is free.
 
 ========================================  =========  ================================================
 cut                                       span (um)  nets/tracks by layer
@@ -627,9 +641,10 @@ Keep-out and channels
 ~~~~~~~~~~~~~~~~~~~~~
 
 The keep-out for the TDC reference PLL is centred on the south edge. It is one
-fifth of the die width by one eighth of its height, about 498 x 234 um, with a
-20 um halo. It carries a placement blockage and routing blockages on met1 to
-met5, and the power grid stops at the halo. It lies within the centre column,
+fifth of the die width by one eighth of its height, 500.85 x 234.94 um, with
+a 20 um halo. The keep-out and its halo (540.85 x 254.94 um) carry a
+placement blockage and routing blockages on met1 to met5, and the power grid
+stops at the halo. It lies within the centre column,
 so no lane moves for it. Channels between partitions are plain and at most
 30 um wide. The top routes on met1 to met5.
 
@@ -638,8 +653,9 @@ and logic, so it is not a plain channel. Where a northern lane's south edge
 meets the upper bank's outer edge, this space is the only short way between
 the band that holds the lanes' crossbar ports and the skew map's column. As
 a 30 um plain channel it carried about 117 nets for roughly 70 vertical
-tracks and overflowed (run top-4). The 60 um come out of the vertical arm of
-the cross, so the die keeps its size.
+tracks and overflowed (run top-4). The 30 um added on each side came out of
+the vertical arm, so the die kept its size. The space holds the bank
+pipelines' read address drivers and the tap and repair cells of its rows.
 
 Pins
 ~~~~

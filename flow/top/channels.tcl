@@ -30,6 +30,10 @@ set bank0_xc [expr {($bank0_x0 + $bank0_x1) / 2}]
 set bank1_xc [expr {($bank1_x0 + $bank1_x1) / 2}]
 set bank0_yc [expr {($bank0_y0 + $bank0_y1) / 2}]
 set bank2_yc [expr {($bank2_y0 + $bank2_y1) / 2}]
+plan::read_die
+lassign [lmap value [plan::pll_blocked] {expr {round($value * $dbu)}}] halo_x0 halo_y0 halo_x1 halo_y1
+set west_of_halo [expr {($halo_x0 + $bank2_x1) / 2}]
+set east_of_halo [expr {($halo_x1 + $bank3_x0) / 2}]
 
 # cuts: name, line (y for a horizontal cut, x for a vertical one), span
 set cuts [list \
@@ -45,6 +49,8 @@ set cuts [list \
     [list "horizontal arm below u_bank1" x $bank1_xc $bank3_y1 $bank1_y0] \
     [list "upper write strip above u_bank0" x $bank0_xc $bank0_y1 $skew_y0] \
     [list "upper write strip above u_bank1" x $bank1_xc $bank1_y1 $skew_y0] \
+    [list "lower strip above the halo, west" x $west_of_halo $halo_y1 $bank2_y0] \
+    [list "lower strip above the halo, east" x $east_of_halo $halo_y1 $bank3_y0] \
     [list "over u_bank0" x $bank0_xc $bank0_y0 $bank0_y1] \
 ]
 

@@ -53,10 +53,6 @@ export SCAN_CHAINS = 2
 
 # placement
 export PLACE_DENSITY = 0.45
-# Diodes from antenna repair broke the slew limit at the top with a margin
-# of 30% on this kit; 50% held it.
-export SLEW_MARGIN = 50
-export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(COMMON_FLOW)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/supply.tcl
