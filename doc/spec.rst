@@ -654,8 +654,10 @@ meets the upper bank's outer edge, this space is the only short way between
 the band that holds the lanes' crossbar ports and the skew map's column. As
 a 30 um plain channel it carried about 117 nets for roughly 70 vertical
 tracks and overflowed (run top-4). The 30 um added on each side came out of
-the vertical arm, so the die kept its size. The space holds the bank
-pipelines' read address drivers and the tap and repair cells of its rows.
+the vertical arm, so the die kept its size. In run top-8 the placer put
+671 cells into the west spaces (mostly the pipelines of ``u_bank0`` and
+``u_bank2`` and crossbar buffers) and 815 into the east ones (mostly the
+read-out and template logic and crossbar buffers).
 
 Pins
 ~~~~

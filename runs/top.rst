@@ -378,3 +378,41 @@ section holds the channel table of the last trial, from
 ``flow/top/channels.tcl``. The negative estimates at global routing are
 long wires that the flow's repair after global routing, skipped in these
 trials, buffers.
+
+top-8
+-----
+
+The reworked floorplan and flow of commit d9586b9 with the lane-5 views:
+speed-script synthesis (14,567 cells), banks turned, horizontal arm of
+195 um, lighter layer adjustments, clock root buffer at the pin, lane
+chains after their lanes' scan_out pins, and none of the routing
+workarounds. The floorplan and scan checks passed on the placed top, and
+placement closed at +0.41 ns (ss, ideal clocks).
+
+The first placement stopped in repair_design with a segmentation fault
+(``Command terminated by signal 11``) under ``-slew_margin 50 -cap_margin
+20``, so the margins were taken out again and the stage rerun from the same
+global placement, which does not read them.
+
+The first global routing pass ended with no overflow after 21 rerouting
+iterations::
+
+    Total          1388944        329152           23.70%             0 /  0 /  0
+
+Timing repair after global routing then found 1,267 failing endpoints, all
+in the crossbar's receive buffers, at -1.54 ns. The worst path runs from
+the head of one lane's read buffer through a bank's arbiter and grant
+multiplexer into the entry of another lane's read buffer. The placer had
+pulled each receive buffer toward its lane's ports, which the new pin plan
+moved 300 um further out, so the path crosses the die twice, and the
+launching and capturing registers were clocked 0.6 ns apart (4.42 against
+3.82 ns). The incremental routing pass after repair left four gcells over
+by one and stopped the stage (GRT-0232), because the passes after repair
+had lost ``-allow_congestion``. The wrapper that lets only those passes keep
+such a remainder was put back, and the stage was run again.
+
+Two trials on scratch copies tried to hold the crossbar in the horizontal
+arm and the skew map controller below the skew map with inclusive regions,
+first around the middle of the cross and then over the whole arm and strip.
+Global placement diverged in both (GPL-0305, with ``Target density 0.4500
+is too low for the available free area``), so no region is used.
