@@ -33,13 +33,23 @@ top-4    top     global route        8d61516        +0.65     0          not run
 top-5    top     GDS, whole          8d61516        -1.36     -440       -0.23       6,180      19,007      4,706,769
                  sign-off run,
                  SIGNOFF FAIL
+lane-5   lane    GDS, whole          22a8b2b        +0.137    0          +0.005      0          0           391,375
+                 sign-off run,
+                 SIGNOFF PASS
+top-6    top     global route        22a8b2b        -1.44     -205       not run     1,758      not run     4,706,769
+                 trials (not kept)                  (GR est.)
+top-7    top     global route        22a8b2b        -0.39     -15.4      not run     0          not run     4,706,769
+                 trials (not kept)                  (GR est.)
+top-8    top     global route,       22a8b2b        -1.54     -1,129     not run     0 (first   not run     4,706,769
+                 stopped in antenna                 (GR est.)                        pass)
+                 repair
 =======  ======  ==================  =============  ========  =========  ==========  =========  ==========  ==============
 
 (*) lane-1 ran on the lane RTL as it stood just before that commit; lane-2
 on the committed RTL.
 
-Records: lane-1 to lane-4 in lane.rst, top-1 to top-5 in top.rst. Pictures:
+Records: lane-1 to lane-5 in lane.rst, top-1 to top-8 in top.rst. Pictures:
 lane_place.png (lane-3, placed), lane_final.png (lane-4, routed metals),
-top_place.png (top-5, placed), top_congestion.png (top-5, gcells that
+top_place.png (top-8, placed), top_congestion.png (top-5, gcells that
 overflowed in global routing, in red) and top_final.png (top-5, routed
 metals).

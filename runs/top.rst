@@ -416,3 +416,30 @@ arm and the skew map controller below the skew map with inclusive regions,
 first around the middle of the cross and then over the whole arm and strip.
 Global placement diverged in both (GPL-0305, with ``Target density 0.4500
 is too low for the available free area``), so no region is used.
+
+The stage was run again with that wrapper. Timing repair after global
+routing took 30 minutes and left the worst slack at -1.52 ns with 1,200
+of 1,267 endpoints still failing, all on the crossbar path; hold repair
+ended at -0.045 ns (estimates with global routing parasitics). Antenna repair then inserted
+1,611 diodes, and its own incremental routing, which the wrapper does not
+reach, stopped the stage a second time on leftover overflow (GRT-0232,
+55 minutes into the stage). The top's antenna hook now passes
+``-allow_congestion`` to ``repair_antennas``, as its passes may leave a
+remainder for detailed routing too. Its rerun had not ended when this
+record was written, so top-8 has no routed layout, GDS or sign-off run.
+
+=====================================  ===============  ===============
+figure                                 top-5            top-8
+=====================================  ===============  ===============
+synthesized cells                      24,453           14,567
+placed WNS, ss, ideal clocks           +0.71 ns         +0.41 ns
+global overflow, first pass            6,180            0
+WNS at global routing, estimate        not judged       -1.54 ns
+antenna diodes after global routing    repair skipped   1,611
+=====================================  ===============  ===============
+
+What the next run needs, from this record: the crossbar's round-trip path
+(receive buffer, arbiter, grant multiplexer, another receive buffer) must
+be kept short, by placement or by a register in the RTL with the spec's
+latency budget checked, and the clock tree must not put 0.6 ns between the
+two sides of the cross. Picture: top_place.png (top-8, placed).

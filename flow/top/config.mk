@@ -69,5 +69,5 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
-export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/antenna.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antenna.tcl
 export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
