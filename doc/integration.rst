@@ -10,7 +10,7 @@ of its south edge. Word formats, registers and protocols are given in the
 Interface, and the derivation of sizes, floorplan and budgets in the
 Specification.
 
-The block is not signed off. The lane is signed off in run lane-4. The top's
+The block is not signed off. The lane is signed off in run lane-5. The top's
 figures below come from run top-5, whose layout reached GDS with 19,007
 detailed routing violations left and fails its sign-off run. The final top
 run has not been made, so every figure marked top-5 is provisional and will
@@ -20,13 +20,13 @@ can give are left open in the table below.
 ==================  ==================  =======================================
 figure              ``dtof_lane``       ``dtof_top``
 ==================  ==================  =======================================
-sign-off verdict    PASS (lane-4)       open, final top run not made
+sign-off verdict    PASS (lane-5)       open, final top run not made
                                         (top-5: FAIL)
-DRC                 clean (lane-4)      open, final top run not made
+DRC                 clean (lane-5)      open, final top run not made
                                         (top-5: 3,516 violations)
-LVS                 clean (lane-4)      open, final top run not made
+LVS                 clean (lane-5)      open, final top run not made
                                         (top-5: 216 shorts)
-antennas            clean (lane-4)      open, final top run not made
+antennas            clean (lane-5)      open, final top run not made
                                         (top-5: 886 nets, no repair run)
 ==================  ==================  =======================================
 
@@ -92,7 +92,7 @@ chip's own drop to the block's pins comes in addition.
 ==============  =========  =========================  =========================  ========
 level           share      VDD                        VSS                        run
 ==============  =========  =========================  =========================  ========
-``dtof_lane``   1.0%       0.0078% (0.14 mV)          0.0074% (0.13 mV)          lane-4
+``dtof_lane``   1.0%       0.0085% (0.15 mV)          0.0078% (0.14 mV)          lane-5
 ``dtof_top``    2.0%       0.30% (5.44 mV)            0.29% (5.22 mV)            top-5
 ==============  =========  =========================  =========================  ========
 
@@ -108,6 +108,9 @@ four lanes within the top           61.1 mW     lane-4    15.28 mW each from the
 SRAMs within the top                31.5 mW     top-5     estimate, typical Liberty only
 top's own cells, clock included     43.9 mW     top-5     extracted layout, not final
 ==================================  ==========  ========  =====================================
+
+The rows above belong together, because top-5 was built with the lane-4
+views. The lane of run lane-5 draws 15.74 mW in the same workload.
 
 The top's IR analysis counts 3 mW for each histogram bank and 2 mW for the
 skew map (Specification, section Power), so the top's drop is an estimate
@@ -153,7 +156,7 @@ figures below are the mean arrivals of sign-off, with
 =============  ====================  ====================  ====================  ========
 level          ss_100C_1v60          ff_n40C_1v95          tt_025C_1v80          run
 =============  ====================  ====================  ====================  ========
-``dtof_lane``  3.11 ns               1.13 ns               1.71 ns               lane-4
+``dtof_lane``  2.77 ns               1.02 ns               1.53 ns               lane-5
 ``dtof_top``   6.72 ns               2.30 ns               3.63 ns               top-5
 =============  ====================  ====================  ====================  ========
 
