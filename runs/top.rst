@@ -438,6 +438,11 @@ WNS at global routing, estimate        not judged       -1.54 ns
 antenna diodes after global routing    repair skipped   1,611
 =====================================  ===============  ===============
 
+After the tree, the top's registers are clocked between 3.92 and 4.79 ns
+at ss (placement parasitics): the four lanes' receive buffers at means of
+4.25, 4.42, 4.26 and 4.53 ns, the bank pipelines from 3.96 to 4.57 ns and
+the read-out unit up to 4.79 ns.
+
 What the next run needs, from this record: the crossbar's round-trip path
 (receive buffer, arbiter, grant multiplexer, another receive buffer) must
 be kept short, by placement or by a register in the RTL with the spec's
