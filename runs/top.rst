@@ -425,8 +425,13 @@ ended at -0.045 ns (estimates with global routing parasitics). Antenna repair th
 reach, stopped the stage a second time on leftover overflow (GRT-0232,
 55 minutes into the stage). The top's antenna hook now passes
 ``-allow_congestion`` to ``repair_antennas``, as its passes may leave a
-remainder for detailed routing too. Its rerun had not ended when this
-record was written, so top-8 has no routed layout, GDS or sign-off run.
+remainder for detailed routing too. In the rerun, global routing again
+ended its first pass with no overflow and repair again stopped at
+-1.52 ns. Antenna repair found 956 nets over the ratio, 407 after its
+first 1,611 diodes, and its incremental routing went on past that point
+(``GRT-0243 Unable to repair antennas on net with diodes`` on some nets).
+The rerun was still in antenna repair when the session's runs ended, so
+top-8 has no routed layout, GDS or sign-off run.
 
 =====================================  ===============  ===============
 figure                                 top-5            top-8
