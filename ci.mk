@@ -2,7 +2,7 @@
 # constraints of both levels
 
 CI_OUT := $(BUILD)/ci
-CI_CHECKS := top-function lane-function model-drift xprop latency
+CI_CHECKS := top-function lane-function model-drift xprop latency buffer
 CI_FLOW := lane-flow lane-early top-early
 
 .PHONY: ci ci-checks ci-flow $(addprefix ci-,$(CI_CHECKS) $(CI_FLOW)) lane-views-placed
@@ -58,6 +58,9 @@ ci-xprop:
 
 ci-latency:
 	bash tests/latency/run.sh
+
+ci-buffer:
+	bash tests/buffer/run.sh
 
 ci-lane-flow:
 	$(MAKE) --no-print-directory lane-place
