@@ -53,8 +53,8 @@ lane   lane controller         calibration sequence, skew write-back, ``sts_idle
                                ``sts_drop``, clock gate enable
 top    event slices            four two-entry register slices at the north edge
 top    command decoder         packet parser, registers, row controller
-top    crossbar                four-entry receive buffers, per-bank round-robin arbitration,
-                               response routing
+top    crossbar                four-entry receive buffers of a head and a ring, per-bank
+                               round-robin arbitration, response routing
 top    bank pipelines          four, each with read-modify-write and forwarding, clear and
                                the peak exponent table
 top    skew map controller     clear, row load, write-back, register writes, dump
@@ -139,7 +139,7 @@ runs between edges 1 and 2 and drives the ``addr1`` pins directly.
 edge  update path                                       histogram read path
 ====  ================================================  ================================================
 0     lane output register (``upd0`` or ``upd1``)       lane request register (``rd``)
-1     top receive buffer beside the crossbar            top receive buffer
+1     top receive buffer head beside the arbiters       top receive buffer head
 2     bank port 1 registers the address                 bank port 1 registers the address
 3     read data register at the ``dout1`` pins          read data register at the ``dout1`` pins
 4     bank port 0 registers the sum (the bank write)    response register beside the crossbar
@@ -205,6 +205,17 @@ every receiving buffer has four entries and the sender starts with four
 credits. A two-entry skid buffer with a registered ready, the usual choice for
 one register on each side, would lose items or limit a requester to half rate
 on this loop.
+
+The top's receive buffers hold their four entries as a head register and a
+ring of four slots behind it. The bank arbiters read only the heads, and a pop
+loads the head from the ring's oldest slot, or from the incoming item when the
+ring is empty. An incoming item is written into the ring's next free slot in
+every case and is counted only if the head does not take it, so the ring
+always has a free slot and its write does not depend on the pop. The pop,
+which the arbiters decide across all four lanes in one cycle, therefore
+reaches only the heads and the ring pointers, and the head registers can be
+placed beside the arbiters while each ring stays near its lane. The buffer is
+proven equal to a four-entry shift queue (``tests/buffer``).
 
 The response path ``rsp`` has no flow control. A lane bounds its outstanding
 reads by its read credits and consumes every response in the cycle it arrives.
