@@ -2,7 +2,7 @@
 # constraints of both levels
 
 CI_OUT := $(BUILD)/ci
-CI_CHECKS := top-function lane-function model-drift xprop latency buffer
+CI_CHECKS := top-function lane-function model-drift xprop latency buffer crossbar
 CI_FLOW := lane-flow lane-early top-early
 
 .PHONY: ci ci-checks ci-flow $(addprefix ci-,$(CI_CHECKS) $(CI_FLOW)) lane-views-placed
@@ -61,6 +61,9 @@ ci-latency:
 
 ci-buffer:
 	bash tests/buffer/run.sh
+
+ci-crossbar:
+	bash tests/crossbar/run.sh
 
 ci-lane-flow:
 	$(MAKE) --no-print-directory lane-place

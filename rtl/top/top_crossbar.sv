@@ -95,18 +95,30 @@ module top_crossbar (
     end
 
     for (genvar b = 0; b < 4; b++) begin : g_bank
-        logic [3:0]  request;
-        logic [8:0]  update_address;
-        logic [4:0]  update_weight;
+        logic [3:0]      request;
+        logic [3:0]      grant;
+        logic [3:0]      lane_read;
+        logic [4:0]      lane_pixel [4];
+        logic [5:2]      lane_bin [4];
+        logic [4:0]      lane_weight [4];
 
         // head bin bit 1 picks the bank within a parity
         for (genvar n = 0; n < 4; n++) begin : g_request
+            logic [14:0] update_head;
+
+            assign update_head = b % 2 == 0 ? upd0_head[n] : upd1_head[n];
             if (b % 2 == 0) begin : g_even
-                assign update_request[b][n] = upd0_head_valid[n] && upd0_head[n][5] == b[1];
+                assign update_request[b][n] = upd0_head_valid[n] && update_head[5] == b[1];
             end else begin : g_odd
-                assign update_request[b][n] = upd1_head_valid[n] && upd1_head[n][5] == b[1];
+                assign update_request[b][n] = upd1_head_valid[n] && update_head[5] == b[1];
             end
             assign read_request[b][n] = rd_head_valid[n] && rd_head[n][1:0] == b[1:0];
+
+            // an update wins over a read of the same lane
+            assign lane_read[n] = !update_request[b][n];
+            assign lane_pixel[n] = lane_read[n] ? rd_head[n][10:6] : update_head[14:10];
+            assign lane_bin[n] = lane_read[n] ? rd_head[n][5:2] : update_head[9:6];
+            assign lane_weight[n] = lane_read[n] ? 5'd0 : update_head[4:0];
         end
 
         assign request = update_request[b] | read_request[b];
@@ -117,20 +129,28 @@ module top_crossbar (
             .request(request),
             .advance(1'b1),
             .found  (found[b]),
+            .grant  (grant),
             .winner (winner[b])
         );
 
-        // an update wins over a read of the same lane
-        assign update_address = b % 2 == 0 ? upd0_head[winner[b]][14:6] : upd1_head[winner[b]][14:6];
-        assign update_weight = b % 2 == 0 ? upd0_head[winner[b]][4:0] : upd1_head[winner[b]][4:0];
+        // the grant is one-hot, so the granted lane's fields are an and-or
+        // of the four, and are zero while no lane is granted
+        always_comb begin
+            grant_pixel[b] = '0;
+            grant_bin[b] = '0;
+            grant_weight[b] = '0;
+            for (int n = 0; n < 4; n++) begin
+                grant_pixel[b] |= grant[n] ? lane_pixel[n] : 5'd0;
+                grant_bin[b] |= grant[n] ? lane_bin[n] : 4'd0;
+                grant_weight[b] |= grant[n] ? lane_weight[n] : 5'd0;
+            end
+        end
+
         assign grant_valid[b] = found[b];
         assign grant_lane[b] = winner[b];
-        assign grant_read[b] = !update_request[b][winner[b]];
-        assign grant_pixel[b] = grant_read[b] ? rd_head[winner[b]][10:6] : update_address[8:4];
-        assign grant_bin[b] = grant_read[b] ? rd_head[winner[b]][5:2] : update_address[3:0];
-        assign grant_weight[b] = grant_read[b] ? 5'd0 : update_weight;
-        assign update_won[b] = found[b] && !grant_read[b] ? 4'(1 << winner[b]) : 4'd0;
-        assign read_won[b] = found[b] && grant_read[b] ? 4'(1 << winner[b]) : 4'd0;
+        assign update_won[b] = grant & update_request[b];
+        assign read_won[b] = grant & ~update_request[b];
+        assign grant_read[b] = update_won[b] == 4'd0;
     end
 
     // responses, one per lane and cycle at most

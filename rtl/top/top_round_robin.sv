@@ -4,6 +4,7 @@ module top_round_robin (
     input  logic [3:0] request,
     input  logic       advance,
     output logic       found,
+    output logic [3:0] grant,
     output logic [1:0] winner
 );
 
@@ -16,25 +17,18 @@ module top_round_robin (
     assign candidates = masked != 4'd0 ? masked : request;
     assign found = request != 4'd0;
 
-    always_comb begin
-        if (candidates[0]) begin
-            winner = 2'd0;
-        end else if (candidates[1]) begin
-            winner = 2'd1;
-        end else if (candidates[2]) begin
-            winner = 2'd2;
-        end else if (candidates[3]) begin
-            winner = 2'd3;
-        end else begin
-            winner = 2'd0;
-        end
-    end
+    // lowest candidate, one-hot, so that grants need no decoder
+    assign grant[0] = candidates[0];
+    assign grant[1] = candidates[1] && !candidates[0];
+    assign grant[2] = candidates[2] && candidates[1:0] == 2'd0;
+    assign grant[3] = candidates[3] && candidates[2:0] == 3'd0;
+    assign winner = {grant[3] || grant[2], grant[3] || grant[1]};
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             mask <= '0;
         end else if (advance && found) begin
-            mask <= 4'b1110 << winner;
+            mask <= {grant[2:0] != 3'd0, grant[1:0] != 2'd0, grant[0], 1'b0};
         end
     end
 

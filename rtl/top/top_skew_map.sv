@@ -111,6 +111,7 @@ module top_skew_map (
         .request(wb_head_valid),
         .advance(writeback_turn),
         .found  (found),
+        .grant  (),
         .winner (winner)
     );
 
