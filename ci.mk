@@ -1,24 +1,27 @@
-# checks run on every change: function, model, simulations, lane placement,
-# constraints of both levels
+# checks run on every change: function, model, simulations, proofs, lane
+# placement, constraints of both levels
 
 CI_OUT := $(BUILD)/ci
-CI_CHECKS := top-function lane-function model-drift xprop latency buffer crossbar
+CI_CHECKS := top-function lane-function model-drift xprop latency
+CI_PROOFS := buffer crossbar
 CI_FLOW := lane-flow lane-early top-early
 
-.PHONY: ci ci-checks ci-flow $(addprefix ci-,$(CI_CHECKS) $(CI_FLOW)) lane-views-placed
+.PHONY: ci ci-checks ci-proofs ci-flow $(addprefix ci-,$(CI_CHECKS) $(CI_PROOFS) $(CI_FLOW)) lane-views-placed
 
-# The simulations and the flow run side by side. Each step logs to build/ci.
+# The simulations, the proofs and the flow run side by side. Each step logs
+# to build/ci.
 ci:
 	@rm -rf $(CI_OUT)
 	@mkdir -p $(CI_OUT)
 	@$(MAKE) --no-print-directory ci-checks > $(CI_OUT)/checks.log 2>&1 & \
+	$(MAKE) --no-print-directory ci-proofs > $(CI_OUT)/proofs.log 2>&1 & \
 	$(MAKE) --no-print-directory ci-flow > $(CI_OUT)/flow.log 2>&1; \
 	wait; \
-	cat $(CI_OUT)/checks.log $(CI_OUT)/flow.log; \
+	cat $(CI_OUT)/checks.log $(CI_OUT)/proofs.log $(CI_OUT)/flow.log; \
 	passed=$$(cat $(CI_OUT)/*.passed 2>/dev/null | wc -l); \
 	failed=$$(cat $(CI_OUT)/*.failed 2>/dev/null | wc -l); \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0 -a $$passed -eq $(words $(CI_CHECKS) $(CI_FLOW))
+	test $$failed -eq 0 -a $$passed -eq $(words $(CI_CHECKS) $(CI_PROOFS) $(CI_FLOW))
 
 # A step that fails stops the steps after it in its own group, which then
 # count as failed too.
@@ -40,6 +43,9 @@ endef
 
 ci-checks:
 	$(call ci_group,$(CI_CHECKS),checks,)
+
+ci-proofs:
+	$(call ci_group,$(CI_PROOFS),proofs,)
 
 ci-flow:
 	$(call ci_group,$(CI_FLOW),flow,stop)
