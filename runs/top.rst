@@ -453,3 +453,42 @@ What the next run needs, from this record: the crossbar's round-trip path
 be kept short, by placement or by a register in the RTL with the spec's
 latency budget checked, and the clock tree must not put 0.6 ns between the
 two sides of the cross. Picture: top_place.png (top-8, placed).
+
+top-9
+-----
+
+The lane-5 views, rebuilt on a new machine from commit d700e04 (lane
+SIGNOFF PASS again with the same figures: setup +0.137 ns, hold +0.005 ns),
+and the top RTL of commit 4079507, in which each receive buffer keeps its
+head in a register and the three entries behind it in a four-slot ring.
+The pop then reaches only the head and the ring's pointers, and the ring's
+write no longer waits for it. ``tests/buffer`` proves the buffer equal to
+the shift queue that it replaces. Synthesis gave 14,439 cells, and
+placement closed at +0.89 ns (ss, ideal clocks), against +0.41 ns in top-8.
+
+The placer still put every head beside its ring, near its lane's ports,
+not beside the arbiters (head means at x = 590 to 656 um for lane 0 and
+2,042 to 2,083 um for lane 1). The worst placed path now ran from lane 2's
+``upd1`` head through bank 3's arbiter into lane 1's ring pointers, and
+1.6 ns of its 10.2 ns was one mux4 that picked the winner's update request
+for ``grant_read``, after an encoder and a fanout of 12 on the winner::
+
+    u_crossbar/g_bank[3].u_arbiter/_31_/X (sky130_fd_sc_hd__and3_4)   0.485    4.255
+    u_crossbar/_2832_/X (sky130_fd_sc_hd__mux4_4)                     1.600    6.174
+    ...
+    u_crossbar/g_lane[1].u_upd1_buffer/write_slot[0]/D                        10.201
+                                    0.951   slack (MET)
+
+After the tree, the top's registers were clocked between 4.17 and 4.69 ns
+at ss, and the lanes' buffers at means of 4.29 (lane 0), 4.65 (lane 1),
+4.42 (lane 2) and 4.63 ns (lane 3).
+
+Global routing did not converge. Five rounds of 30 iterations ended the
+first pass with 138 gcells over, 94 of them at the four inner corners of
+the banks, where the horizontal arm meets the vertical one, and 31 beside
+the north-east bank's outer corner (top9_congestion.png)::
+
+    Total          1385244        341078           24.62%             5 /  5 / 138
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The run stopped there, and the next change went into the arbiters.

@@ -28,3 +28,18 @@ if {[info commands ::flow_global_route] eq ""} {
         uplevel 1 [list ::flow_global_route {*}$args]
     }
 }
+
+# Repair after global routing buffers long wires near their middle, which
+# over a lane or an SRAM lies beyond the legaliser's default reach of
+# 500 sites and 100 rows: seven such buffers stopped run top-10 (DPL-0036).
+# They may move up to 800 um, enough to reach a row from the middle of any
+# macro.
+if {[info commands ::flow_detailed_placement] eq ""} {
+    rename ::detailed_placement ::flow_detailed_placement
+    proc ::detailed_placement {args} {
+        if {"-max_displacement" ni $args} {
+            lappend args -max_displacement {800 800}
+        }
+        uplevel 1 [list ::flow_detailed_placement {*}$args]
+    }
+}
