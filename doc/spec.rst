@@ -71,8 +71,9 @@ level    estimate  measured                                           run
 =======  ========  =================================================  ===================
 lane     18,000    14,325 (first synthesis), 24,785 (ABC area script  lane-1, lane-5
                    for the multipliers)
-top      14,000    13,933 (first synthesis), 24,453 (area script),    top-1, top-5, top-8
-                   14,567 (speed script)
+top      14,000    13,933 (first synthesis), 24,453 (area script),    top-1, top-5, top-8,
+                   14,567 (speed script), 14,622 (head and ring         top-10
+                   buffers, one-hot grants)
 =======  ========  =================================================  ===================
 
 Data flow

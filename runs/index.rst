@@ -43,13 +43,18 @@ top-7    top     global route        22a8b2b        -0.39     -15.4      not run
 top-8    top     global route,       22a8b2b        -1.54     -1,129     not run     0 (first   not run     4,706,769
                  stopped in antenna                 (GR est.)                        pass)
                  repair
+top-9    top     global route        4079507        +0.89     0          not run     138        not run     4,706,769
+                 (did not converge)                 (placed)
+top-10   top     global route        ab7b5dc        -0.006    -0.0       +0.040      66 (first  not run     4,706,769
+                 with repair                        (GR est.)            (GR est.)   pass)
 =======  ======  ==================  =============  ========  =========  ==========  =========  ==========  ==============
 
 (*) lane-1 ran on the lane RTL as it stood just before that commit; lane-2
 on the committed RTL.
 
-Records: lane-1 to lane-5 in lane.rst, top-1 to top-8 in top.rst. Pictures:
+Records: lane-1 to lane-5 in lane.rst, top-1 to top-10 in top.rst. Pictures:
 lane_place.png (lane-3, placed), lane_final.png (lane-4, routed metals),
-top_place.png (top-8, placed), top_congestion.png (top-5, gcells that
-overflowed in global routing, in red) and top_final.png (top-5, routed
-metals).
+top_place.png (top-10, placed), top_congestion.png (top-5, gcells that
+overflowed in global routing, in red), top9_congestion.png and
+top10_congestion.png (the same for top-9 and top-10) and top_final.png
+(top-5, routed metals).

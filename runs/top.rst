@@ -492,3 +492,42 @@ the north-east bank's outer corner (top9_congestion.png)::
     [ERROR GRT-0116] Global routing finished with congestion.
 
 The run stopped there, and the next change went into the arbiters.
+
+top-10
+------
+
+The top RTL of commit ab7b5dc: the bank arbiters give one-hot grants, the
+won vectors are and-terms of them, and each bank's grant fields are an
+and-or of the four lanes' fields, selected beforehand between the update
+and the read head. ``tests/crossbar`` proves the crossbar equal to the one
+of top-9. The winner index stays for ``grant_lane``. Synthesis gave
+14,622 cells. Synthesis and
+placement ran with 6 threads and the later stages with 12, in a folder of
+their own, because top-9 still held the main one.
+
+Placement closed at +1.22 ns (ss, ideal clocks). The crossbar left the
+list of worst paths, which now starts with the command port's inputs into
+the decoder (+1.06 ns). The heads still sit near their lanes.
+
+The first global routing pass did not converge either. Its overflow stayed
+between 27 and 29 gcells, at the same inner corners of the banks and in the
+middle of the cross, through four rounds of 30 iterations, and the run was
+stopped there. The first pass now keeps its remainder for detailed routing
+(``-allow_congestion`` in ``GLOBAL_ROUTE_ARGS``), and with it the pass
+ended at 66::
+
+    Total          1385833        336740           24.30%             5 /  3 / 66
+
+Repair after global routing then stopped the stage once more. It buffered
+254 slew misses on long wires, and seven of those buffers, placed at the
+middle of wires over macros, lay beyond the legaliser's default reach of
+500 sites and 100 rows (DPL-0036). The top's global routing hook now lets
+``detailed_placement`` move a cell up to 800 um, and the stage was run
+again from the tree.
+
+In that run timing repair found 24 failing endpoints at -4.90 ns, all
+behind new wire buffers, and left one at -0.006 ns (estimate with global
+routing parasitics), against 1,200 endpoints at -1.52 ns in top-8. Hold
+repair met 244 endpoints, the worst -1.32 ns into ``u_lane0/ev_data``,
+with 334 buffers, and ended at +0.040 ns. Antenna repair found 938 nets
+over the ratio and 367 after its first 1,329 diodes.
