@@ -529,5 +529,18 @@ In that run timing repair found 24 failing endpoints at -4.90 ns, all
 behind new wire buffers, and left one at -0.006 ns (estimate with global
 routing parasitics), against 1,200 endpoints at -1.52 ns in top-8. Hold
 repair met 244 endpoints, the worst -1.32 ns into ``u_lane0/ev_data``,
-with 334 buffers, and ended at +0.040 ns. Antenna repair found 938 nets
-over the ratio and 367 after its first 1,329 diodes.
+with 334 buffers, and ended at +0.040 ns.
+
+Antenna repair then ran twice in the stage: first the flow's own pass
+(five iterations, without a ratio margin and without leave to keep
+overflow), then the hook's. The flow's pass found 938 nets over the ratio
+and 367 after its first 1,329 diodes, and the incremental routing of its
+second round was still in the maze router (``updateDirtyRoutes`` under
+``repairAntennas``) after more than an hour, on the remainder of overflow
+from the first pass. A copy of the run from the tree, with the hook's
+passes limited to two rounds of congestion iterations, stopped at the same
+place, which showed that the time went into the flow's pass and not the
+hook's. Both were stopped. The flow's pass is now switched off
+(``MAX_REPAIR_ANTENNAS_ITER_GRT`` empty), so antenna repair runs once, in
+the hook, with its 30% margin and ``-allow_congestion``, and the stage was
+started again from the tree.

@@ -73,5 +73,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 # corners of the banks and in the middle of the cross, through four rounds
 # of 30 iterations, and top-9 ended at 138.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Antenna repair runs once, in the hook, with a ratio margin and leave to
+# keep a remainder of overflow. The flow's own pass ahead of it has neither,
+# and its incremental routing of the diodes ran for over an hour on the
+# first pass's remainder in top-10.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antenna.tcl
 export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
