@@ -45,8 +45,9 @@ top-8    top     global route,       22a8b2b        -1.54     -1,129     not run
                  repair
 top-9    top     global route        4079507        +0.89     0          not run     138        not run     4,706,769
                  (did not converge)                 (placed)
-top-10   top     global route        ab7b5dc        -0.006    -0.0       +0.040      66 (first  not run     4,706,769
-                 with repair                        (GR est.)            (GR est.)   pass)
+top-10   top     global route with   ab7b5dc        -0.006    -0.0       +0.040      66 (first  not run     4,706,769
+                 repair and                         (GR est.)            (GR est.)   pass)
+                 antennas (5 left)
 =======  ======  ==================  =============  ========  =========  ==========  =========  ==========  ==============
 
 (*) lane-1 ran on the lane RTL as it stood just before that commit; lane-2

@@ -544,3 +544,25 @@ hook's. Both were stopped. The flow's pass is now switched off
 (``MAX_REPAIR_ANTENNAS_ITER_GRT`` empty), so antenna repair runs once, in
 the hook, with its 30% margin and ``-allow_congestion``, and the stage was
 started again from the tree.
+
+The rerun from the tree repeated the same figures up to antenna repair
+(66 gcells over after the first pass, one endpoint at -0.006 ns, hold
++0.040 ns). The hook's antenna repair, now the only one, took 93 seconds:
+1,295 nets over the ratio (with its 30% margin) fell to 5 after 4,081
+diodes in five rounds (``ANT-0002 Found 5 net violations``). The whole
+global routing stage took 35 minutes. Detailed routing had started when
+the session's runs ended, so top-10 has no routed layout, GDS or sign-off
+run. Its 5_1_grt database is the starting point of the next run.
+
+=====================================  ===============  ===============
+figure                                 top-8            top-10
+=====================================  ===============  ===============
+synthesized cells                      14,567           14,622
+placed WNS, ss, ideal clocks           +0.41 ns         +1.22 ns
+global overflow, first pass            0                66
+WNS at global routing, after repair    -1.52 ns         -0.006 ns
+failing endpoints after repair         1,200            1
+hold at global routing, after repair   -0.045 ns        +0.040 ns
+antenna nets after repair              not reached      5
+global routing stage                   stopped          35 minutes
+=====================================  ===============  ===============
