@@ -4,10 +4,14 @@ design = "design.json"
 # four lanes, five SRAMs and the top flat in one layout
 patience = 4
 
+# A trial run elsewhere is judged with -D work=FOLDER.
+[vars]
+work = "build/flow/top"
+
 [files]
-synth = "build/flow/top/results/sky130hd/dtof_top/base/1_2_yosys.v"
-odb = "build/flow/top/results/sky130hd/dtof_top/base/6_final.odb"
-gds = "build/flow/top/results/sky130hd/dtof_top/base/6_final.gds"
+synth = "$work/results/sky130hd/dtof_top/base/1_2_yosys.v"
+odb = "$work/results/sky130hd/dtof_top/base/6_final.odb"
+gds = "$work/results/sky130hd/dtof_top/base/6_final.gds"
 
 # Budgets in shift mode and of the scan ports are the project's own. The
 # functional ports keep their mission budgets in shift, and the scan ports
