@@ -79,4 +79,14 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # first pass's remainder in top-10.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antenna.tcl
+# The ECO stage times the routed top with both corners extracted by the
+# sign-off rules and repairs what is left. On the lane's routed database its
+# extraction read setup 34 ps better and hold 2 ps worse than sign-off
+# (0.171 against 0.137 ns, 0.003 against 0.005 ns), so a round starts below
+# 50 ps of setup or 10 ps of hold, and repairs to 80 and 30 ps.
+export POST_DETAIL_ROUTE_TCL = $(COMMON_FLOW)/eco.tcl
+export ECO_SETUP_TRIGGER = 0.05
+export ECO_SETUP_MARGIN = 0.08
+export ECO_HOLD_TRIGGER = 0.01
+export ECO_HOLD_MARGIN = 0.03
 export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre

@@ -50,12 +50,13 @@ $(eval $(call top_restart,4_1_cts.odb,$(TOP_SETTINGS)/clock.mk $(TOP_ROOT)/flow/
     $(TOP_ROOT)/flow/top/post_cts.tcl $(TOP_ROOT)/flow/common/post_cts.tcl))
 $(eval $(call top_restart,5_1_grt.odb,$(TOP_SETTINGS)/routing.mk \
     $(TOP_ROOT)/flow/top/global_route.tcl $(TOP_ROOT)/flow/top/antenna.tcl))
+$(eval $(call top_restart,5_2_route.odb,$(TOP_ROOT)/flow/common/eco.tcl $(TOP_ROOT)/flow/common/extract.tcl))
 
 TOP_SYNTH_STALE := $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil
 TOP_FLOORPLAN_STALE := $(TOP_SYNTH_STALE) $(TOP_RESULTS)/2_1_floorplan.odb
 TOP_PLACE_STALE := $(TOP_FLOORPLAN_STALE) $(TOP_RESULTS)/3_1_place_gp_skip_io.odb
 TOP_CTS_STALE := $(TOP_PLACE_STALE) $(TOP_RESULTS)/4_1_cts.odb
-TOP_ROUTE_STALE := $(TOP_CTS_STALE) $(TOP_RESULTS)/5_1_grt.odb
+TOP_ROUTE_STALE := $(TOP_CTS_STALE) $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_2_route.odb
 
 top-synth: top-views $(TOP_SYNTH_STALE)
 	$(TOP) synth

@@ -1,0 +1,150 @@
+# ECO on the routed database, sourced after detailed routing
+# (POST_DETAIL_ROUTE_TCL). It times the layout with parasitics extracted at
+# each corner by the rules that sign-off uses, repairs what misses setup or
+# hold, and reroutes only the nets whose pins moved, changed or were added.
+# Each round is reported to the log; the last round's figures stand.
+#
+# ECO_ROUNDS          rounds at most (default 2)
+# ECO_SETUP_MARGIN    setup margin in ns (default 0.02)
+# ECO_HOLD_MARGIN     hold margin in ns (default 0.03)
+# ECO_SPEF_STEM       the round's extraction goes to STEM_CORNER.spef
+# ECO_SETUP_TRIGGER   a round runs while setup slack is below this (default 0)
+# ECO_HOLD_TRIGGER    a round runs while hold slack is below this (default 0)
+#
+# Hooks are sourced inside a procedure: state shared with the procedures
+# below lives in the eco namespace.
+
+namespace eval ::eco {
+    variable rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+    variable setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.02}]
+    variable hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.03}]
+    variable stem [expr {[info exists ::env(ECO_SPEF_STEM)] ? $::env(ECO_SPEF_STEM) : "$::env(RESULTS_DIR)/5_2_eco"}]
+    variable setup_trigger [expr {[info exists ::env(ECO_SETUP_TRIGGER)] ? $::env(ECO_SETUP_TRIGGER) : 0.0}]
+    variable hold_trigger [expr {[info exists ::env(ECO_HOLD_TRIGGER)] ? $::env(ECO_HOLD_TRIGGER) : 0.0}]
+}
+
+# Extract each corner with its own rules, in a session of its own (see
+# extract.tcl), and hand the result to timing.
+proc ::eco::extract {} {
+    variable stem
+    write_db $stem.odb
+    exec env EXTRACT_ODB=$stem.odb EXTRACT_STEM=$stem $::env(OPENROAD_EXE) -no_init -no_splash -exit \
+        $::env(COMMON_FLOW)/extract.tcl >@ stdout 2>@ stderr
+    file delete $stem.odb
+    foreach corner {slow fast} {
+        read_spef -corner $corner ${stem}_$corner.spef
+    }
+}
+
+# worst setup and hold slack over both corners, in ns
+proc ::eco::worst {} {
+    return [list [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
+}
+
+# master, location and nets of every instance
+proc ::eco::snapshot {} {
+    set state [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend nets [$net getName]
+            }
+        }
+        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+    }
+    return $state
+}
+
+# the signal nets of every instance that was added, removed, resized or moved
+proc ::eco::touched_nets {before} {
+    set block [ord::get_db_block]
+    set after [snapshot]
+    set names {}
+    dict for {name entry} $after {
+        if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne [lrange $entry 0 2]
+            || [lindex [dict get $before $name] 3] ne [lindex $entry 3]} {
+            lappend names {*}[lindex $entry 3]
+            if {[dict exists $before $name]} {
+                lappend names {*}[lindex [dict get $before $name] 3]
+            }
+        }
+    }
+    dict for {name entry} $before {
+        if {![dict exists $after $name]} {
+            lappend names {*}[lindex $entry 3]
+        }
+    }
+    set nets {}
+    foreach name [lsort -unique $names] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+proc ::eco::round {index} {
+    variable setup_margin
+    variable hold_margin
+    set block [ord::get_db_block]
+    set before [snapshot]
+
+    # Only new and resized cells may move in legalisation.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend locked $inst
+        }
+    }
+
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin -verbose
+    repair_timing -hold -hold_margin $hold_margin -verbose
+    foreach inst $locked {
+        if {[dict exists $before [$inst getName]]
+            && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    check_placement -verbose
+
+    set nets [touched_nets $before]
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    utl::info FLW 931 "eco round $index: [expr {[llength [$block getInsts]] - [dict size $before]}] instances added, [llength $nets] nets to reroute"
+    global_route -end_incremental
+    detailed_route {*}$::all_args
+    if {[check_antennas]} {
+        repair_antennas -ratio_margin 30
+        detailed_route {*}$::all_args
+    }
+}
+
+::eco::extract
+lassign [::eco::worst] setup hold
+utl::info FLW 930 "eco: routed worst setup $setup ns, hold $hold ns"
+for {set index 1} {$index <= $::eco::rounds} {incr index} {
+    if {$setup >= $::eco::setup_trigger && $hold >= $::eco::hold_trigger} {
+        break
+    }
+    ::eco::round $index
+    ::eco::extract
+    lassign [::eco::worst] setup hold
+    utl::info FLW 932 "eco round $index: worst setup $setup ns, hold $hold ns"
+}
+if {$setup < $::eco::setup_trigger || $hold < $::eco::hold_trigger} {
+    utl::warn FLW 933 "eco: setup $setup ns, hold $hold ns remain after $::eco::rounds rounds"
+}
