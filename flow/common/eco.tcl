@@ -1,7 +1,8 @@
 # ECO on the routed database, sourced after detailed routing
 # (POST_DETAIL_ROUTE_TCL). It times the layout with parasitics extracted at
-# each corner by the rules that sign-off uses, repairs what misses setup or
-# hold, and reroutes only the nets whose pins moved, changed or were added.
+# each corner by the rules that sign-off uses, repairs what misses setup,
+# hold, slew or capacitance, and reroutes only the nets whose pins moved,
+# changed or were added.
 # Each round is reported to the log; the last round's figures stand.
 #
 # ECO_ROUNDS          rounds at most (default 2)
@@ -36,9 +37,11 @@ proc ::eco::extract {} {
     }
 }
 
-# worst setup and hold slack over both corners, in ns
+# worst setup and hold slack over both corners, in ns, and the pins over
+# the slew and capacitance limits
 proc ::eco::worst {} {
-    return [list [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
+    return [list [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}] \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
 # master, location and nets of every instance
@@ -101,6 +104,11 @@ proc ::eco::round {index} {
     }
 
     global_route -start_incremental
+    # Antenna diodes added after repair load some nets beyond the slew
+    # limit, and a register that legalisation moved away from its leaf
+    # buffer can hang on a long branch of the tree.
+    repair_design -verbose
+    repair_clock_nets
     repair_timing -setup -setup_margin $setup_margin -verbose
     repair_timing -hold -hold_margin $hold_margin -verbose
     foreach inst $locked {
@@ -125,7 +133,7 @@ proc ::eco::round {index} {
         }
     }
     utl::info FLW 931 "eco round $index: [expr {[llength [$block getInsts]] - [dict size $before]}] instances added, [llength $nets] nets to reroute"
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
     detailed_route {*}$::all_args
     if {[check_antennas]} {
         repair_antennas -ratio_margin 30
@@ -134,17 +142,17 @@ proc ::eco::round {index} {
 }
 
 ::eco::extract
-lassign [::eco::worst] setup hold
-utl::info FLW 930 "eco: routed worst setup $setup ns, hold $hold ns"
+lassign [::eco::worst] setup hold slews caps
+utl::info FLW 930 "eco: routed worst setup $setup ns, hold $hold ns, $slews slew and $caps capacitance violations"
 for {set index 1} {$index <= $::eco::rounds} {incr index} {
-    if {$setup >= $::eco::setup_trigger && $hold >= $::eco::hold_trigger} {
+    if {$setup >= $::eco::setup_trigger && $hold >= $::eco::hold_trigger && $slews == 0 && $caps == 0} {
         break
     }
     ::eco::round $index
     ::eco::extract
-    lassign [::eco::worst] setup hold
-    utl::info FLW 932 "eco round $index: worst setup $setup ns, hold $hold ns"
+    lassign [::eco::worst] setup hold slews caps
+    utl::info FLW 932 "eco round $index: worst setup $setup ns, hold $hold ns, $slews slew and $caps capacitance violations"
 }
-if {$setup < $::eco::setup_trigger || $hold < $::eco::hold_trigger} {
-    utl::warn FLW 933 "eco: setup $setup ns, hold $hold ns remain after $::eco::rounds rounds"
+if {$setup < $::eco::setup_trigger || $hold < $::eco::hold_trigger || $slews > 0 || $caps > 0} {
+    utl::warn FLW 933 "eco: setup $setup ns, hold $hold ns, $slews slew and $caps capacitance violations remain after $::eco::rounds rounds"
 }
