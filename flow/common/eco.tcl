@@ -89,6 +89,68 @@ proc ::eco::touched_nets {before} {
     return $nets
 }
 
+# Delay cells that hold repair put on a path that now misses setup, where
+# the hold slack at the path's endpoint leaves room to take them out. The
+# path is followed back from the endpoint through buffers and delay cells,
+# and each delay cell's fast-corner delay is read from its pins' earliest
+# arrivals. Timing repair after this puts back what hold needs.
+proc ::eco::trim_hold_cells {} {
+    variable hold_margin
+    set block [ord::get_db_block]
+    set names {}
+    # the endpoints are read from the end report, since reading them from
+    # path ends crashed the timer on this design (an assertion in
+    # Properties::getProperty)
+    sta::redirect_string_begin
+    report_checks -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1 -format end
+    set report [sta::redirect_string_end]
+    set endpoints {}
+    foreach line [split $report \n] {
+        if {[regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> endpoint]} {
+            lappend endpoints $endpoint
+        }
+    }
+    foreach endpoint $endpoints {
+        set room [expr {[get_property [get_pins $endpoint] slack_min] * 1e9 - $hold_margin}]
+        set iterm [$block findITerm $endpoint]
+        if {$iterm eq "NULL"} continue
+        set cells {}
+        for {set step 0} {$step < 32} {incr step} {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} break
+            set driver NULL
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} { set driver $other }
+            }
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            set inputs [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+            if {[llength $inputs] != 1} break
+            set master [[$inst getMaster] getName]
+            if {[string match *dlygate* $master]} {
+                set out [get_pins [$inst getName]/[[$driver getMTerm] getName]]
+                set in [get_pins [$inst getName]/[[[lindex $inputs 0] getMTerm] getName]]
+                set fast [expr {([get_property $out arrival_min_rise] - [get_property $in arrival_min_rise]) * 1e9}]
+                lappend cells [list $fast [$inst getName]]
+            } elseif {![string match *buf* $master]} {
+                break
+            }
+            set iterm [lindex $inputs 0]
+        }
+        foreach entry [lsort -real -decreasing -index 0 $cells] {
+            lassign $entry fast name
+            if {$fast < $room && $name ni $names} {
+                lappend names $name
+                set room [expr {$room - $fast}]
+            }
+        }
+    }
+    utl::info FLW 934 "eco: [llength $names] delay cells taken off paths that miss setup: $names"
+    if {[llength $names] > 0} {
+        remove_buffers {*}$names
+    }
+}
+
 proc ::eco::round {index} {
     variable setup_margin
     variable hold_margin
@@ -109,6 +171,7 @@ proc ::eco::round {index} {
     # buffer can hang on a long branch of the tree.
     repair_design -verbose
     repair_clock_nets
+    trim_hold_cells
     repair_timing -setup -setup_margin $setup_margin -verbose
     repair_timing -hold -hold_margin $hold_margin -verbose
     foreach inst $locked {
