@@ -93,7 +93,11 @@ proc ::eco::touched_nets {before} {
 # the hold slack at the path's endpoint leaves room to take them out. The
 # path is followed back from the endpoint through buffers and delay cells,
 # and each delay cell's fast-corner delay is read from its pins' earliest
-# arrivals. Timing repair after this puts back what hold needs.
+# arrivals. Each chosen cell becomes a plain buffer of the same pins, since
+# removing it under incremental routing stopped the router (GRT-0703); the
+# delay cell's whole fast delay is counted as lost to hold, which is more
+# than the change takes.
+# Timing repair after this puts back what hold needs.
 proc ::eco::trim_hold_cells {} {
     variable hold_margin
     set block [ord::get_db_block]
@@ -145,9 +149,9 @@ proc ::eco::trim_hold_cells {} {
             }
         }
     }
-    utl::info FLW 934 "eco: [llength $names] delay cells taken off paths that miss setup: $names"
-    if {[llength $names] > 0} {
-        remove_buffers {*}$names
+    utl::info FLW 934 "eco: [llength $names] delay cells on paths that miss setup become buffers: $names"
+    foreach name $names {
+        replace_cell $name sky130_fd_sc_hd__buf_2
     }
 }
 
