@@ -48,14 +48,23 @@ top-9    top     global route        4079507        +0.89     0          not run
 top-10   top     global route with   ab7b5dc        -0.006    -0.0       +0.040      66 (first  not run     4,706,769
                  repair and                         (GR est.)            (GR est.)   pass)
                  antennas (5 left)
+top-11   top     GDS, whole          ab7b5dc        -0.994    -1.686     +0.02       66 (first  0           4,706,769
+                 sign-off run,                                                   pass)
+                 SIGNOFF FAIL
+                 (slack, slew,
+                 one clock pin)
+top-12   top     ECO round after     ab7b5dc        -0.996    not read   +0.012      66 (first  0 router    4,706,769
+                 detailed routing,                  (ECO                 (ECO        pass)      (before
+                 stopped                            extract.)            extract.)              ECO)
 =======  ======  ==================  =============  ========  =========  ==========  =========  ==========  ==============
 
 (*) lane-1 ran on the lane RTL as it stood just before that commit; lane-2
 on the committed RTL.
 
-Records: lane-1 to lane-5 in lane.rst, top-1 to top-10 in top.rst. Pictures:
+Records: lane-1 to lane-5 in lane.rst, top-1 to top-12 in top.rst. Pictures:
 lane_place.png (lane-3, placed), lane_final.png (lane-4, routed metals),
 top_place.png (top-10, placed), top_congestion.png (top-5, gcells that
 overflowed in global routing, in red), top9_congestion.png and
-top10_congestion.png (the same for top-9 and top-10) and top_final.png
-(top-5, routed metals).
+top10_congestion.png (the same for top-9 and top-10) top_final.png
+(top-5, routed metals) and top11_final.png (top-11, routed metals, from the
+flow's final report).

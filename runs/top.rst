@@ -566,3 +566,67 @@ hold at global routing, after repair   -0.045 ns        +0.040 ns
 antenna nets after repair              not reached      5
 global routing stage                   stopped          35 minutes
 =====================================  ===============  ===============
+
+top-11
+------
+
+The tree at commit 37a6f83, run on from top-10's global routing database
+(placement and the tree from six threads, later stages from six). The same
+tree at the committed eight threads, from synthesis in an empty folder,
+repeated top-10's global routing exactly (66 gcells over after the first
+pass, a demand of 336,740) and was stopped there, since it would only have
+repeated this run.
+
+Detailed routing ended at zero violations after 44 minutes (23,821 after
+the first pass). The flow's antenna loop after it found 153 nets over the
+ratio and inserted 603 diodes; the three rounds after that found 24, 3 and
+1 nets (130, 38 and 8 diodes), and each round routed again, so the stage
+took 2 hours 47 minutes in all. The flow's final report, with nominal RC,
+gave a worst setup slack of -0.88 ns.
+
+A whole sign-off run on this layout (``signoff run signoff/dtof_top.toml
+-D work=build/exp/topD``) passed routing, antennas, DRC, LVS, the grid, the
+macros, IR drop, power, equivalence, the RTL match, structure, crossings
+and the gate-level benches. It failed in three classes:
+
+- slack: setup in func at ss, 10 endpoints, worst -0.994 ns, from
+  ``scan_in[0]`` across the die to ``u_lane0/scan_in[0]``, which the lane's
+  timing view checks in every mode. The path holds two delay cells from
+  hold repair (2.8 ns at ss), yet its hold slack at ff is +1.46 ns. Eight
+  endpoints from ``cmd_data[15]`` into the command decoder missed by 8 ps.
+  Hold passed.
+- electrical: 1,261 pins over the slew limit at ss, 891 of them antenna
+  diodes: antenna repair runs after slew repair and put up to 50 diodes on
+  one net. Two outputs over their capacitance limit.
+- clocks: one register's clock pin at 266 ps at tt (limit 150 ps). The
+  register hangs on a branch net 650 um from its driver, beside three leaf
+  buffers. Port skew passed.
+
+The pending rows for routing, antennas, DRC, LVS, the RTL match and the
+equivalence of the macros' inputs had nothing left to judge, and the lane's
+sign-off report predates the crossbar's RTL changes (the check 'levels').
+
+top-12
+------
+
+The tree at commit ab9b10b: top-10's tree with global routing run again,
+now with stranded repair buffers moved beside their pins before each
+legalisation, and the ECO stage after detailed routing. The first global
+routing pass ended as before (66 gcells over, a demand of 336,740). Repair
+then put 16 wire buffers on routes that detour round the lanes along the
+die's margins (at x = 15 um, y = 1,867 to 1,870 um and x = 2,489 um); each
+moved to the middle of its net's pins, and legalisation placed every cell
+at its default reach, where top-10 had needed 800 um and had left those
+buffers at the die's edges. Setup after timing repair at global routing
+went from 9 failing endpoints (-0.022 ns in all, top-10) to none (worst
++0.021 ns), hold had none, and antenna repair left 5 nets, as before.
+
+Detailed routing ended at zero violations after 53 minutes on eight
+threads. The flow's antenna loop then ran its five rounds (144 nets over the
+ratio at first; 555, 169, 63, 21 and 11 diodes) and left one net over. The ECO stage's extraction
+read setup -0.996 ns (the same scan_in path as top-11), hold +0.012 ns,
+1,570 pins over the slew limit and one over its capacitance limit. Its
+first round inserted 38 slew buffers and 7 hold buffers, resized 100 cells
+and began to route 1,075 nets again. The run was stopped there, because
+that version of the ECO stage had no way to take the hold delay cells off
+the scan_in paths, so it could not have passed; it has no routed database.
