@@ -202,9 +202,14 @@ proc ::eco::round {index} {
     utl::info FLW 931 "eco round $index: [expr {[llength [$block getInsts]] - [dict size $before]}] instances added, [llength $nets] nets to reroute"
     global_route -end_incremental -allow_congestion
     detailed_route {*}$::all_args
-    if {[check_antennas]} {
-        repair_antennas -ratio_margin 30
+    # Antenna repair on the detailed routes takes no ratio margin here: with
+    # 30% it found 156 nets where the routes broke the rule on 12, and its
+    # 621 diodes cost a long detailed route on top-11's database.
+    set repairs 0
+    while {[check_antennas] && $repairs < 3} {
+        repair_antennas
         detailed_route {*}$::all_args
+        incr repairs
     }
 }
 
