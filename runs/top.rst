@@ -630,3 +630,26 @@ first round inserted 38 slew buffers and 7 hold buffers, resized 100 cells
 and began to route 1,075 nets again. The run was stopped there, because
 that version of the ECO stage had no way to take the hold delay cells off
 the scan_in paths, so it could not have passed; it has no routed database.
+
+ECO trials on top-11's routed database
+--------------------------------------
+
+The ECO stage was developed on copies of top-11's routed database (before
+fill), run by a small driver that loads it, sources the stage and writes
+the result, with one round. Its first extraction read setup -1.116 ns,
+hold +0.021 ns, 1,260 pins over the slew limit and 2 over capacitance,
+against -0.994 ns, +0.020 ns, 1,261 and 2 in top-11's sign-off run. In the
+first trial the round buffered 138 slew nets (32 buffers, 86 cells
+resized) and rerouted 856 nets to zero violations; antenna repair on the
+routes then used a 30% ratio margin, found 156 nets where check_antennas
+found 12, inserted 621 diodes and began a long detailed route again. The
+second trial stopped the router on removing the scan_in paths' delay
+cells under incremental routing (GRT-0703). Both were stopped, and the
+stage now turns such cells into buffers and repairs antennas without a
+margin (commits a5649bc and b631bc5).
+
+The third trial (commit b631bc5, twelve threads) turned the four delay
+cells on the scan_in paths into buffers, buffered the slew nets, rerouted
+860 nets to zero violations in about 25 minutes, and then found 11 nets
+over the antenna ratio, took 42 diodes and routed again; it was still in
+that routing when this record was written.
