@@ -56,12 +56,16 @@ top-11   top     GDS, whole          ab7b5dc        -0.994    -1.686     +0.02  
 top-12   top     ECO round after     ab7b5dc        -0.996    not read   +0.012      66 (first  0 router    4,706,769
                  detailed routing,                  (ECO                 (ECO        pass)      (before
                  stopped                            extract.)            extract.)              ECO)
+top-13   top     top-11 with one     ab7b5dc        -0.516    -36.35     +0.029      66 (first  0 router    4,706,769
+                 ECO round, whole                                    (ECO        pass)
+                 sign-off run,                                       extract.)
+                 SIGNOFF FAIL
 =======  ======  ==================  =============  ========  =========  ==========  =========  ==========  ==============
 
 (*) lane-1 ran on the lane RTL as it stood just before that commit; lane-2
 on the committed RTL.
 
-Records: lane-1 to lane-5 in lane.rst, top-1 to top-12 in top.rst. Pictures:
+Records: lane-1 to lane-5 in lane.rst, top-1 to top-13 in top.rst. Pictures:
 lane_place.png (lane-3, placed), lane_final.png (lane-4, routed metals),
 top_place.png (top-10, placed), top_congestion.png (top-5, gcells that
 overflowed in global routing, in red), top9_congestion.png and

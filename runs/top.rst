@@ -648,8 +648,45 @@ cells under incremental routing (GRT-0703). Both were stopped, and the
 stage now turns such cells into buffers and repairs antennas without a
 margin (commits a5649bc and b631bc5).
 
-The third trial (commit b631bc5, twelve threads) turned the four delay
-cells on the scan_in paths into buffers, buffered the slew nets, rerouted
-860 nets to zero violations in about 25 minutes, and then found 11 nets
-over the antenna ratio, took 42 diodes and routed again; it was still in
-that routing when this record was written.
+top-13
+------
+
+top-11's routed database with one round of the ECO stage at commit
+b631bc5 (twelve threads), then the flow's fill, final report and GDS. The
+round turned the four delay cells on the scan_in paths into buffers,
+buffered the slew nets, rerouted 860 nets to zero violations in about 25
+minutes, found 11 nets over the antenna ratio, took 42 diodes and routed
+again to zero violations and no antenna violation; the round took 1 hour
+20 minutes. Its own extraction then read:
+
+=====================================  ===============  ===============
+figure                                 before (top-11)  after one round
+=====================================  ===============  ===============
+worst setup, ss                        -1.116 ns        -0.517 ns
+worst hold, ff                         +0.021 ns        +0.029 ns
+pins over the slew limit, ss           1,260            439
+pins over the capacitance limit, ss    2                14
+nets over the antenna ratio            0                0
+=====================================  ===============  ===============
+
+The scan_in paths no longer lead. The worst setup endpoints are now
+registers of bank 0's exponent table (-0.40 to -0.52 ns), and 286 of the
+pins over the slew limit are antenna diodes. Repair of slew in the round
+ran on wire-load estimates (EST-0027: the routed database carries no
+estimated parasitics), so it left most diode-loaded nets over the limit
+and its new wire buffers are themselves over it.
+
+A whole sign-off run on top-13 (``-D work=build/exp/ecoD3``) read the same:
+setup -0.516 ns in func at ss, now at 144 endpoints (-36.4 ns in all,
+against 10 and -1.69 in top-11), from ``g_bank[0].u_pipeline/newest_pixel[2]``
+into the exponent table; 440 pins over the slew limit and 14 over
+capacitance at ss (the worst, ``wire15099`` and ``load_slew15100``, are
+buffers that the round itself inserted, at 206 and 200 fF against 81 fF);
+and the same register clock pin, now at 283 ps at tt, since
+``repair_clock_nets`` changed nothing there. Routing, antennas, the grid,
+equivalence, structure, crossings, power and the gate-level benches pass.
+One round thus moved the worst setup from the scan_in paths to bank 0's
+pipeline and cut the slew misses by two thirds, but it does not close the
+top. The next change to the stage is to give slew repair global-routing
+parasitics for the touched nets instead of wire-load estimates, and to
+size the clock branch's driver by hand.
