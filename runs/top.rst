@@ -685,8 +685,11 @@ buffers that the round itself inserted, at 206 and 200 fF against 81 fF);
 and the same register clock pin, now at 283 ps at tt, since
 ``repair_clock_nets`` changed nothing there. Routing, antennas, the grid,
 equivalence, structure, crossings, power and the gate-level benches pass.
-One round thus moved the worst setup from the scan_in paths to bank 0's
-pipeline and cut the slew misses by two thirds, but it does not close the
+The worst path shows the cause: slew repair put ``wire15105``, a
+``clkbuf_1``, on the net of ``newest_pixel[2]``, where it drives 185 fF
+and eleven loads with a 3.37 ns slew and takes 2.59 ns; under wire-load
+estimates that load looked small. One round thus moved the worst setup
+from the scan_in paths to bank 0's pipeline and cut the slew misses by two thirds, but it does not close the
 top. The next change to the stage is to give slew repair global-routing
 parasitics for the touched nets instead of wire-load estimates, and to
 size the clock branch's driver by hand.
