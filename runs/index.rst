@@ -56,10 +56,10 @@ top-11   top     GDS, whole          ab7b5dc        -0.994    -1.686     +0.02  
 top-12   top     ECO round after     ab7b5dc        -0.996    not read   +0.012      66 (first  0 router    4,706,769
                  detailed routing,                  (ECO                 (ECO        pass)      (before
                  stopped                            extract.)            extract.)              ECO)
-top-13   top     top-11 with one     ab7b5dc        -0.516    -36.35     +0.029      66 (first  0 router    4,706,769
+top-13   top     top-11 with one     ab7b5dc        -0.516    -36.35     +0.029      66 (first  0           4,706,769
                  ECO round, whole                                    (ECO        pass)
                  sign-off run,                                       extract.)
-                 SIGNOFF FAIL
+                 SIGNOFF OPEN
 =======  ======  ==================  =============  ========  =========  ==========  =========  ==========  ==============
 
 (*) lane-1 ran on the lane RTL as it stood just before that commit; lane-2
@@ -70,5 +70,5 @@ lane_place.png (lane-3, placed), lane_final.png (lane-4, routed metals),
 top_place.png (top-10, placed), top_congestion.png (top-5, gcells that
 overflowed in global routing, in red), top9_congestion.png and
 top10_congestion.png (the same for top-9 and top-10) top_final.png
-(top-5, routed metals) and top11_final.png (top-11, routed metals, from the
-flow's final report).
+(top-5, routed metals) top11_final.png (top-11, routed metals, from the
+flow's final report) and top13_final.png (top-13, the same).

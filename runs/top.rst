@@ -684,7 +684,10 @@ capacitance at ss (the worst, ``wire15099`` and ``load_slew15100``, are
 buffers that the round itself inserted, at 206 and 200 fF against 81 fF);
 and the same register clock pin, now at 283 ps at tt, since
 ``repair_clock_nets`` changed nothing there. Routing, antennas, the grid,
-equivalence, structure, crossings, power and the gate-level benches pass.
+equivalence, structure, crossings, power, IR drop, the RTL match, LVS,
+DRC, the level check and the gate-level benches pass, so the run ends
+SIGNOFF OPEN: every failing check (slack, clocks, electrical and the
+record) is on the pending list.
 The worst path shows the cause: slew repair put ``wire15105``, a
 ``clkbuf_1``, on the net of ``newest_pixel[2]``, where it drives 185 fF
 and eleven loads with a 3.37 ns slew and takes 2.59 ns; under wire-load
@@ -693,3 +696,14 @@ from the scan_in paths to bank 0's pipeline and cut the slew misses by two third
 top. The next change to the stage is to give slew repair global-routing
 parasitics for the touched nets instead of wire-load estimates, and to
 size the clock branch's driver by hand.
+
+Two probes on top-13's database looked for better loads for slew repair
+in the ECO round. With global-routing parasitics (``estimate_parasitics
+-global_routing`` after ``global_route -start_incremental``), slew repair
+stopped with RSZ-0074 (a net's global route reached 15 of its 16 pins).
+With placement parasitics it saw 236 pins over the slew limit where the
+extracted layout has 439, and read setup at +0.51 ns where extraction
+reads -0.52 ns, so it would size from the wrong loads too. Neither was
+taken into the stage. Slew and capacitance on the routed database need
+repair that reads the extracted loads, such as sizing each failing driver
+from the extracted load.
