@@ -707,3 +707,11 @@ reads -0.52 ns, so it would size from the wrong loads too. Neither was
 taken into the stage. Slew and capacitance on the routed database need
 repair that reads the extracted loads, such as sizing each failing driver
 from the extracted load.
+
+The project's flat timing check (tests/flat/run.sh) on top-13's final
+database, with the lane's own extracted parasitics, failed on one figure
+only: setup in func at slow, -0.517 ns (-36.4 ns in all), the bank 0
+pipeline path that the top's own sign-off names. Every path through the
+four lanes' ports met setup and hold in both modes at both corners; the
+least margin was hold into ``u_lane2`` at fast, +0.067 ns. Hold over the
+whole flat design was +0.029 ns at fast.
