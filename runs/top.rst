@@ -653,6 +653,8 @@ top-13
 
 top-11's routed database with one round of the ECO stage at commit
 b631bc5 (twelve threads), then the flow's fill, final report and GDS. The
+driver that applied it is now flow/common/eco_run.tcl, which ``make
+top-eco-again TOP_WORK=FOLDER`` runs with ECO_ROUNDS=1 in the environment. The
 round turned the four delay cells on the scan_in paths into buffers,
 buffered the slew nets, rerouted 860 nets to zero violations in about 25
 minutes, found 11 nets over the antenna ratio, took 42 diodes and routed

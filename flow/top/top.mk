@@ -16,7 +16,7 @@ TOP_LANE_VIEWS := $(TOP_ROOT)/build/flow/lane/results/sky130hd/dtof_lane/base/dt
                   $(foreach corner,slow fast typical,$(TOP_ROOT)/build/views/dtof_lane_$(corner).lib)
 
 .PHONY: top-views top-synth top-floorplan top-place top-check top-early top-image \
-        top-cts top-route top-finish
+        top-cts top-route top-finish top-eco-again
 
 $(TOP_SRAM_VIEWS) &: $(TOP_ROOT)/flow/top/sram_views.tcl
 	tclsh $< $(TOP_WORK)/views $(TOP_SRAMS)
@@ -96,3 +96,9 @@ top-route: top-views $(TOP_ROUTE_STALE)
 
 top-finish: top-views $(TOP_ROUTE_STALE)
 	$(TOP) finish
+
+# The ECO stage on an already routed database in TOP_WORK, then fill, the
+# final report and GDS (how run top-13 was made from top-11's database).
+top-eco-again:
+	$(TOP) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_run.tcl RUN_LOG_NAME_STEM=eco_again
+	$(TOP) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
