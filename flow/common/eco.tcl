@@ -15,6 +15,8 @@
 # Hooks are sourced inside a procedure: state shared with the procedures
 # below lives in the eco namespace.
 
+source $::env(COMMON_FLOW)/rehang.tcl
+
 namespace eval ::eco {
     variable rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
     variable setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.02}]
@@ -155,6 +157,573 @@ proc ::eco::trim_hold_cells {} {
     }
 }
 
+# Pins over the slew or capacitance limit at any corner, read from the
+# violator report, as a list of pin or port names.
+proc ::eco::electrical_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set report [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $report \n] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+# the instance that drives the net of a violating pin or port, or NULL
+# where a port or a hard macro drives it
+proc ::eco::find_iterm {name} {
+    set block [ord::get_db_block]
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" && [string first / $name] > 0} {
+        # timing reports print instance names without the database's
+        # escapes before brackets
+        set cut [string last / $name]
+        set inst [$block findInst [string map {\[ \\\[ \] \\\]} [string range $name 0 [expr {$cut - 1}]]]]
+        if {$inst ne "NULL"} {
+            set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+        }
+    }
+    return $iterm
+}
+
+proc ::eco::driver_of {name} {
+    set block [ord::get_db_block]
+    set iterm [find_iterm $name]
+    if {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+    } else {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            return NULL
+        }
+        set net [$bterm getNet]
+    }
+    if {$net eq "NULL"} {
+        return NULL
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            set inst [$other getInst]
+            if {[[$inst getMaster] getType] eq "CORE"} {
+                return $inst
+            }
+        }
+    }
+    return NULL
+}
+
+# Upsize the drivers of nets over the slew or capacitance limit, one
+# drive strength a pass, with every net keeping its extracted wiring.
+# repair_design buffers such nets on wire-load estimates in a routed
+# database (EST-0027): in run top-13 it put a clkbuf_1 on a 185 fF net.
+# Sizing keeps each net and its extracted load, so the figures stay
+# those of sign-off's rules. Returns the nets whose driver is at its
+# largest size and still misses.
+proc ::eco::size_drivers {} {
+    set dont_use [expr {[info exists ::env(DONT_USE_CELLS)] ? $::env(DONT_USE_CELLS) : {}}]
+    set sizes [dict create]
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set name [$master getName]
+            if {![regexp {^(.+)_([0-9]+)$} $name -> family drive]} continue
+            set banned 0
+            foreach pattern $dont_use {
+                if {[string match $pattern $name]} { set banned 1 }
+            }
+            if {!$banned} {
+                dict lappend sizes $family [list $drive $name]
+            }
+        }
+    }
+    set resized 0
+    set stuck {}
+    for {set pass 1} {$pass <= 8} {incr pass} {
+        set drivers {}
+        set stuck {}
+        set undriven {}
+        foreach pin [electrical_violators] {
+            set inst [driver_of $pin]
+            if {$inst eq "NULL"} {
+                lappend undriven $pin
+                continue
+            }
+            dict set drivers [$inst getName] $inst
+        }
+        set changed 0
+        dict for {name inst} $drivers {
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(.+)_([0-9]+)$} $master -> family drive] || ![dict exists $sizes $family]} {
+                lappend stuck $name
+                continue
+            }
+            set next ""
+            foreach entry [lsort -integer -index 0 [dict get $sizes $family]] {
+                if {[lindex $entry 0] > $drive} {
+                    set next [lindex $entry 1]
+                    break
+                }
+            }
+            if {$next eq ""} {
+                lappend stuck $name
+                continue
+            }
+            replace_cell $name $next
+            incr changed
+        }
+        utl::info FLW 935 "eco: sizing pass $pass upsized $changed drivers, [llength [lsort -unique $stuck]] violating nets left at their largest driver"
+        incr resized $changed
+        if {$changed == 0} break
+    }
+    utl::info FLW 936 "eco: $resized upsizes; left at the largest size: [lsort -unique $stuck]; driven by a port or macro: [lsort -unique $undriven]"
+    return [list [lsort -unique $stuck] [lsort -unique $undriven]]
+}
+
+# Nets that sizing cannot mend get a buffer:
+# - a net whose driver is already at its largest size: the loads beyond
+#   the median distance from the driver move behind a buffer placed at
+#   the far load that stands nearest their centroid;
+# - a net that a lane's or SRAM's output drives: all loads move behind a
+#   buffer placed at the load that stands nearest the driving pin.
+# The buffer is a clkbuf_16 on the clock tree and a buf_16 elsewhere, made
+# by hand since insert_buffer refuses the tree's nets. Only a standard
+# cell's pin (an antenna diode's too) gives a site, so the buffer lands in
+# a row. The new net is timed on estimates until the next extraction.
+proc ::eco::split_net {net output loads count} {
+    set block [ord::get_db_block]
+    set kind [expr {[$net getSigType] eq "CLOCK" ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__buf_16"}]
+    set buffer_name eco_split_$count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $kind] $buffer_name]
+    set new_net [odb::dbNet_create $block eco_split_net_$count]
+    $new_net setSigType [$net getSigType]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $new_net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $new_net
+    }
+    return $buffer
+}
+
+proc ::eco::split_nets {instances pins} {
+    set block [ord::get_db_block]
+    set count 0
+    set outputs {}
+    foreach name $instances {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend outputs [list far $iterm]
+            }
+        }
+    }
+    foreach pin $pins {
+        set net NULL
+        set iterm [find_iterm $pin]
+        if {$iterm ne "NULL"} {
+            set net [$iterm getNet]
+        }
+        if {$net eq "NULL"} continue
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [[[$other getInst] getMaster] getType] eq "BLOCK"} {
+                lappend outputs [list all $other]
+            }
+        }
+    }
+    set done {}
+    foreach entry $outputs {
+        lassign $entry mode output
+        set net [$output getNet]
+        if {[$net getName] in $done} continue
+        lappend done [$net getName]
+        lassign [$output getAvgXY] ok dx dy
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $output} continue
+            lassign [$iterm getAvgXY] ok x y
+            if {!$ok} continue
+            lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
+        }
+        set loads [lsort -integer -index 0 $loads]
+        if {$mode eq "far"} {
+            if {[llength $loads] < 2} continue
+            set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+            set cx 0
+            set cy 0
+            foreach load $moved {
+                set cx [expr {$cx + [lindex $load 2]}]
+                set cy [expr {$cy + [lindex $load 3]}]
+            }
+            set cx [expr {$cx / [llength $moved]}]
+            set cy [expr {$cy / [llength $moved]}]
+        } else {
+            set moved $loads
+            set cx $dx
+            set cy $dy
+        }
+        set site ""
+        set best 1e18
+        foreach load $moved {
+            lassign $load distance iterm x y
+            if {![string match CORE* [[[$iterm getInst] getMaster] getType]]} continue
+            set d [expr {abs($x - $cx) + abs($y - $cy)}]
+            if {$d < $best} {
+                set best $d
+                set site [list $x $y]
+            }
+        }
+        if {$site eq "" || [llength $moved] == 0} {
+            utl::warn FLW 938 "eco: [$net getName] has no standard cell load to place a buffer at"
+            continue
+        }
+        set buffer [split_net $net $output [lmap load $moved {lindex $load 1}] $count]
+        $buffer setLocation [lindex $site 0] [lindex $site 1]
+        $buffer setPlacementStatus PLACED
+        utl::info FLW 937 "eco: [$net getName] split, [llength $moved] of [llength $loads] loads behind [$buffer getName] ([[$buffer getMaster] getName])"
+        incr count
+    }
+    global_connect
+    return $count
+}
+
+# Repeaters along a routed path
+# Where a channel is full, detailed routing takes some nets far round the
+# lanes and banks, even through the margin between the core and the die
+# edge: in run top-11, twenty nets ran two to seven times their pins' span
+# (net11492: 413 um apart, 2,669 um routed on met1 and met2, 4.4 kohm),
+# and no driver size mends such a net. Each net that still misses after
+# sizing and whose routed path from its driver to a load exceeds
+# ECO_REPEATER_UM (default 600 um, twice that on the clock tree) gets
+# repeaters at equal steps along that path; the loads downstream of each
+# repeater's point move behind it.
+
+# the routed segments of a net as a list of {x1 y1 x2 y2}
+proc ::eco::wire_segments {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set segments {}
+    set previous {}
+    while {1} {
+        set op [$decoder next]
+        if {$op == 12} break
+        if {$op in {0 1 2 3}} {
+            set previous {}
+        } elseif {$op in {4 5}} {
+            set point [$decoder getPoint]
+            if {[llength $previous] == 2 && $point ne $previous} {
+                lappend segments [concat $previous $point]
+            }
+            set previous [lrange $point 0 1]
+        }
+    }
+    return $segments
+}
+
+# Shortest paths over a net's routed segments from the driver's pin:
+# returns a dict of node -> {distance parent}, nodes being "x y" points,
+# with each segment split where another segment ends on it.
+proc ::eco::route_tree {segments source} {
+    set points {}
+    foreach segment $segments {
+        lassign $segment x1 y1 x2 y2
+        lappend points [list $x1 $y1] [list $x2 $y2]
+    }
+    set points [lsort -unique $points]
+    set edges [dict create]
+    foreach segment $segments {
+        lassign $segment x1 y1 x2 y2
+        set on {}
+        foreach point $points {
+            lassign $point x y
+            if {$x >= min($x1, $x2) && $x <= max($x1, $x2) && $y >= min($y1, $y2) && $y <= max($y1, $y2)
+                && ($x1 == $x2 || $y1 == $y2)} {
+                lappend on [list [expr {abs($x - $x1) + abs($y - $y1)}] $point]
+            }
+        }
+        set on [lsort -integer -index 0 $on]
+        for {set i 1} {$i < [llength $on]} {incr i} {
+            set a [lindex $on [expr {$i - 1}] 1]
+            set b [lindex $on $i 1]
+            set length [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+            dict lappend edges $a [list $b $length]
+            dict lappend edges $b [list $a $length]
+        }
+    }
+    set start ""
+    set best 1e18
+    foreach point $points {
+        set d [expr {abs([lindex $point 0] - [lindex $source 0]) + abs([lindex $point 1] - [lindex $source 1])}]
+        if {$d < $best} {
+            set best $d
+            set start $point
+        }
+    }
+    # Dijkstra over a few hundred nodes: a sorted frontier is enough
+    set tree [dict create $start [list 0 ""]]
+    set frontier [list [list 0 $start]]
+    set done [dict create]
+    while {[llength $frontier] > 0} {
+        set frontier [lsort -integer -index 0 $frontier]
+        lassign [lindex $frontier 0] distance node
+        set frontier [lrange $frontier 1 end]
+        if {[dict exists $done $node]} continue
+        dict set done $node 1
+        if {![dict exists $edges $node]} continue
+        foreach edge [dict get $edges $node] {
+            lassign $edge next length
+            set candidate [expr {$distance + $length}]
+            if {![dict exists $tree $next] || $candidate < [lindex [dict get $tree $next] 0]} {
+                dict set tree $next [list $candidate $node]
+                lappend frontier [list $candidate $next]
+            }
+        }
+    }
+    return $tree
+}
+
+proc ::eco::nearest_node {tree x y} {
+    set best ""
+    set best_distance 1e18
+    dict for {node entry} $tree {
+        set d [expr {abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y)}]
+        if {$d < $best_distance} {
+            set best $node
+            set best_distance $d
+        }
+    }
+    return $best
+}
+
+# the point at a given distance along the tree path that ends at node
+proc ::eco::point_along {tree node distance} {
+    while {1} {
+        lassign [dict get $tree $node] here parent
+        if {$parent eq ""} {
+            return [list $node $node]
+        }
+        set there [lindex [dict get $tree $parent] 0]
+        if {$there <= $distance} {
+            set f [expr {double($distance - $there) / max(1, $here - $there)}]
+            set x [expr {round([lindex $parent 0] + $f * ([lindex $node 0] - [lindex $parent 0]))}]
+            set y [expr {round([lindex $parent 1] + $f * ([lindex $node 1] - [lindex $parent 1]))}]
+            return [list [list $x $y] $node]
+        }
+        set node $parent
+    }
+}
+
+# is the tree path from the root to node passing through via?
+proc ::eco::below {tree node via} {
+    while {$node ne ""} {
+        if {$node eq $via} {
+            return 1
+        }
+        set node [lindex [dict get $tree $node] 1]
+    }
+    return 0
+}
+
+# a point clamped into the core; legalise places the cell in a row
+proc ::eco::free_site {x y} {
+    set core [[ord::get_db_block] getCoreArea]
+    return [list [expr {min(max($x, [$core xMin]), [$core xMax])}] [expr {min(max($y, [$core yMin]), [$core yMax])}]]
+}
+
+proc ::eco::repeat_nets {instances} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set data_step [expr {([info exists ::env(ECO_REPEATER_UM)] ? $::env(ECO_REPEATER_UM) : 600) * $dbu}]
+    set left {}
+    set count 0
+    foreach name $instances {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set output NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm }
+        }
+        if {$output eq "NULL"} {
+            lappend left $name
+            continue
+        }
+        set net [$output getNet]
+        # Each repeater adds a stage of delay, and on the tree the whole
+        # stage counts as skew: clock nets, which run on met3 and met4 at
+        # a fifth of met1's resistance, get them twice as far apart.
+        set step [expr {[$net getSigType] eq "CLOCK" ? 2 * $data_step : $data_step}]
+        set segments [wire_segments $net]
+        lassign [$output getAvgXY] ok dx dy
+        if {[llength $segments] == 0} {
+            lappend left $name
+            continue
+        }
+        set tree [route_tree $segments [list $dx $dy]]
+        set far_node ""
+        set far 0
+        set load_nodes {}
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $output} continue
+            lassign [$iterm getAvgXY] ok x y
+            set node [nearest_node $tree $x $y]
+            lappend load_nodes [list $iterm $node]
+            set d [lindex [dict get $tree $node] 0]
+            if {$d > $far} {
+                set far $d
+                set far_node $node
+            }
+        }
+        if {$far <= $step} {
+            lappend left $name
+            continue
+        }
+        set repeaters [expr {int(ceil(double($far) / $step)) - 1}]
+        set kind [expr {[$net getSigType] eq "CLOCK" ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__buf_16"}]
+        set current $net
+        for {set i 1} {$i <= $repeaters} {incr i} {
+            set at [expr {$far * $i / ($repeaters + 1)}]
+            lassign [point_along $tree $far_node $at] point downstream
+            set moved {}
+            foreach entry $load_nodes {
+                lassign $entry iterm node
+                if {[below $tree $node $downstream]} {
+                    lappend moved $iterm
+                }
+            }
+            if {[llength $moved] == 0} break
+            set buffer_name eco_repeater_${count}
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $kind] $buffer_name]
+            set new_net [odb::dbNet_create $block eco_repeater_net_$count]
+            $new_net setSigType [$net getSigType]
+            [$buffer findITerm A] connect $current
+            [$buffer findITerm X] connect $new_net
+            foreach iterm $moved {
+                $iterm disconnect
+                $iterm connect $new_net
+            }
+            lassign [free_site {*}$point] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            utl::info FLW 939 [format "eco: repeater %s on %s at (%.0f, %.0f) um, %.0f of %.0f um along its route, %d loads behind it" \
+                $buffer_name [$net getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+                [expr {$at / double($dbu)}] [expr {$far / double($dbu)}] [llength $moved]]
+            set current $new_net
+            # loads already moved stay behind this repeater
+            set load_nodes [lmap entry $load_nodes {expr {[lindex $entry 0] in $moved ? $entry : [continue]}}]
+            incr count
+        }
+    }
+    global_connect
+    return $left
+}
+
+# Legalisation
+# With every unchanged cell locked, the legaliser's own search failed on
+# twelve repeaters whose route points lay beside a lane at the die's edge
+# or in a full channel (DPL-0036). Before it runs, each new or resized cell
+# that overlaps a locked one, or stands off the rows, is moved to the
+# nearest gap in a row that fits it, found from the rows and the locked
+# cells' outlines; the legaliser then only aligns.
+
+# rows as {y xmin xmax site_width orient}
+proc ::eco::rows {} {
+    set rows {}
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        lappend rows [list [$box yMin] [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
+    }
+    return $rows
+}
+
+proc ::eco::occupy {occupancy inst} {
+    upvar $occupancy occ
+    set box [$inst getBBox]
+    dict lappend occ [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+proc ::eco::overlaps {occupancy inst} {
+    set box [$inst getBBox]
+    if {![dict exists $occupancy [$box yMin]]} {
+        return 1
+    }
+    foreach span [dict get $occupancy [$box yMin]] {
+        if {[lindex $span 0] < [$box xMax] && [lindex $span 1] > [$box xMin]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# the nearest free spot for a cell of the given width, as {x y orient}
+proc ::eco::find_gap {rows occupancy x y width} {
+    set best ""
+    set best_cost 1e18
+    foreach row [lsort -integer -index 0 $rows] {
+        lassign $row ry rx0 rx1 site orient
+        set dy [expr {abs($ry - $y)}]
+        if {$dy >= $best_cost} continue
+        set spans [expr {[dict exists $occupancy $ry] ? [lsort -integer -index 0 [dict get $occupancy $ry]] : {}}]
+        set start $rx0
+        foreach span [concat $spans [list [list $rx1 $rx1]]] {
+            lassign $span s0 s1
+            set end [expr {min($s0, $rx1)}]
+            if {$end - $start >= $width} {
+                set cx [expr {min(max($x, $start), $end - $width)}]
+                set cx [expr {$rx0 + int(ceil(double($cx - $rx0) / $site)) * $site}]
+                if {$cx + $width <= $end} {
+                    set cost [expr {abs($cx - $x) + $dy}]
+                    if {$cost < $best_cost} {
+                        set best_cost $cost
+                        set best [list $cx $ry $orient]
+                    }
+                }
+            }
+            set start [expr {max($start, $s1)}]
+        }
+    }
+    return $best
+}
+
+# place the changed cells: those in changed that overlap or stand off the rows
+proc ::eco::make_room {changed} {
+    set block [ord::get_db_block]
+    set rows [rows]
+    set occupancy [dict create]
+    set names [dict create]
+    foreach inst $changed {
+        dict set names [$inst getName] 1
+    }
+    foreach inst [$block getInsts] {
+        if {[dict exists $names [$inst getName]]} continue
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+        if {[[$inst getMaster] getType] eq "BLOCK"} continue
+        occupy occupancy $inst
+    }
+    set moved 0
+    foreach inst $changed {
+        if {[overlaps $occupancy $inst]} {
+            set box [$inst getBBox]
+            set spot [find_gap $rows $occupancy [$box xMin] [$box yMin] [[$inst getMaster] getWidth]]
+            if {$spot eq ""} {
+                utl::warn FLW 941 "eco: no gap in the rows for [$inst getName]"
+                continue
+            }
+            lassign $spot x y orient
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            incr moved
+        }
+        occupy occupancy $inst
+    }
+    utl::info FLW 942 "eco: $moved of [llength $changed] new or resized cells moved to free gaps before legalisation"
+}
+
 proc ::eco::round {index} {
     variable setup_margin
     variable hold_margin
@@ -170,14 +739,24 @@ proc ::eco::round {index} {
     }
 
     global_route -start_incremental
-    # Antenna diodes added after repair load some nets beyond the slew
-    # limit, and a register that legalisation moved away from its leaf
-    # buffer can hang on a long branch of the tree.
-    repair_design -verbose
-    repair_clock_nets
+    # A register that the tree builder left far out on a branch net moves
+    # to its nearest leaf buffer. Antenna diodes added after repair load
+    # some nets beyond the slew limit: their drivers are upsized from the
+    # extracted loads, and a net whose driver is at its largest is split.
+    ::rehang::registers 150
+    lassign [size_drivers] stuck undriven
+    split_nets [repeat_nets $stuck] $undriven
     trim_hold_cells
     repair_timing -setup -setup_margin $setup_margin -verbose
     repair_timing -hold -hold_margin $hold_margin -verbose
+    set changed {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]
+            || [lindex [dict get $before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        }
+    }
+    make_room $changed
     foreach inst $locked {
         if {[dict exists $before [$inst getName]]
             && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {

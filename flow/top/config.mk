@@ -53,6 +53,13 @@ export SCAN_CHAINS = 2
 
 # placement
 export PLACE_DENSITY = 0.45
+# Repair sizes drivers against limits tightened by these margins. With none,
+# top-11 ended with 1,261 slew misses at ss, 891 of them on antenna diodes
+# that routing hung on nets which repair had left just inside the limit.
+# A slew margin of 50% stopped repair_design after placement with a
+# segmentation fault, twice at the same point (run top-14); 45% ran.
+export SLEW_MARGIN = 45
+export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(COMMON_FLOW)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/supply.tcl

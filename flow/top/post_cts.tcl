@@ -71,6 +71,52 @@ foreach entry $::sram_clock_pins {
     incr count
 }
 global_connect
+
+# Lanes' clock pins: a leaf buffer each
+# The tree builder hangs the four lanes' clock pins on two leaf buffers,
+# two lanes a buffer, and each such net ran about 1,780 um. With the antenna
+# diodes that routing put on it (31 and 80), it reached 0.97 ns of
+# transition at ss in run top-11, against the limit of 0.75 ns. Each lane
+# beyond the first on such a net gets a copy of the leaf buffer beside the
+# original, fed from the same net, so every lane keeps the same number of
+# stages and about the same insertion delay.
+set block [ord::get_db_block]
+set count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver NULL
+    set lanes {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[[[$iterm getInst] getMaster] getType] eq "BLOCK"
+                  && ![string match sky130_sram_* [[[$iterm getInst] getMaster] getName]]} {
+            lappend lanes $iterm
+        }
+    }
+    if {$driver eq "NULL" || [llength $lanes] < 2} continue
+    set leaf [$driver getInst]
+    set input [[$leaf findITerm A] getNet]
+    foreach iterm [lrange $lanes 1 end] {
+        set copy [odb::dbInst_create $block [$leaf getMaster] lane_clkbuf_$count]
+        set copy_net [odb::dbNet_create $block lane_clk_$count]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $input
+        [$copy findITerm X] connect $copy_net
+        $iterm disconnect
+        $iterm connect $copy_net
+        lassign [$leaf getLocation] x y
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from [$net getName] to a copy of [$leaf getName]"
+        incr count
+    }
+}
+global_connect
+
+source $::env(COMMON_FLOW)/rehang.tcl
+::rehang::registers 150
+
 detailed_placement
 
 source $::env(COMMON_FLOW)/post_cts.tcl
