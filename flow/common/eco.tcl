@@ -281,6 +281,22 @@ proc ::eco::size_drivers {} {
     return [list [lsort -unique $stuck] [lsort -unique $undriven]]
 }
 
+# an instance name and a net name that the database does not hold yet, since
+# every round adds cells under the same stems
+proc ::eco::fresh_names {stem} {
+    variable serial
+    if {![info exists serial]} {
+        set serial 0
+    }
+    set block [ord::get_db_block]
+    while {[$block findInst ${stem}_$serial] ne "NULL" || [$block findNet ${stem}_net_$serial] ne "NULL"} {
+        incr serial
+    }
+    set names [list ${stem}_$serial ${stem}_net_$serial]
+    incr serial
+    return $names
+}
+
 # Nets that sizing cannot mend get a buffer:
 # - a net whose driver is already at its largest size: the loads beyond
 #   the median distance from the driver move behind a buffer placed at
@@ -294,9 +310,9 @@ proc ::eco::size_drivers {} {
 proc ::eco::split_net {net output loads count} {
     set block [ord::get_db_block]
     set kind [expr {[$net getSigType] eq "CLOCK" ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__buf_16"}]
-    set buffer_name eco_split_$count
+    lassign [fresh_names eco_split] buffer_name net_name
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $kind] $buffer_name]
-    set new_net [odb::dbNet_create $block eco_split_net_$count]
+    set new_net [odb::dbNet_create $block $net_name]
     $new_net setSigType [$net getSigType]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $new_net
@@ -597,9 +613,9 @@ proc ::eco::repeat_nets {instances} {
                 }
             }
             if {[llength $moved] == 0} break
-            set buffer_name eco_repeater_${count}
+            lassign [fresh_names eco_repeater] buffer_name net_name
             set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $kind] $buffer_name]
-            set new_net [odb::dbNet_create $block eco_repeater_net_$count]
+            set new_net [odb::dbNet_create $block $net_name]
             $new_net setSigType [$net getSigType]
             [$buffer findITerm A] connect $current
             [$buffer findITerm X] connect $new_net
@@ -800,6 +816,8 @@ for {set index 1} {$index <= $::eco::rounds} {incr index} {
         break
     }
     ::eco::round $index
+    # each round's routed database stays, to restart from
+    write_db $::eco::stem.round$index.odb
     ::eco::extract
     lassign [::eco::worst] setup hold slews caps
     utl::info FLW 932 "eco round $index: worst setup $setup ns, hold $hold ns, $slews slew and $caps capacitance violations"
