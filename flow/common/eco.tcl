@@ -595,6 +595,17 @@ proc ::eco::repeat_nets {instances} {
                 set far_node $node
             }
         }
+        # output ports are loads too
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            set node [nearest_node $tree [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            lappend load_nodes [list $bterm $node]
+            set d [lindex [dict get $tree $node] 0]
+            if {$d > $far} {
+                set far $d
+                set far_node $node
+            }
+        }
         if {$far <= $step} {
             lappend left $name
             continue
