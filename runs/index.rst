@@ -23,7 +23,7 @@ top-2    top     global route        8d61516        not       not        not run
                  trial (congested)                  judged    judged
 top-3    top     detailed routing    8d61516        +0.073    0          +0.053      38,680     not run     4,706,769
                  not ended                          (flat,               (flat,
-                                                    estimate)            estimate)
+                                                    est.)                est.)
 lane-4   lane    GDS, whole          8d61516        +0.071    0          +0.062      0          0           391,375
                  sign-off run,
                  SIGNOFF PASS
@@ -37,38 +37,48 @@ lane-5   lane    GDS, whole          22a8b2b        +0.137    0          +0.005 
                  sign-off run,
                  SIGNOFF PASS
 top-6    top     global route        22a8b2b        -1.44     -205       not run     1,758      not run     4,706,769
-                 trials (not kept)                  (GR est.)
+                 trials (not kept)                  (GR est)
 top-7    top     global route        22a8b2b        -0.39     -15.4      not run     0          not run     4,706,769
-                 trials (not kept)                  (GR est.)
+                 trials (not kept)                  (GR est)
 top-8    top     global route,       22a8b2b        -1.54     -1,129     not run     0 (first   not run     4,706,769
-                 stopped in antenna                 (GR est.)                        pass)
+                 stopped in antenna                 (GR est)                         pass)
                  repair
 top-9    top     global route        4079507        +0.89     0          not run     138        not run     4,706,769
                  (did not converge)                 (placed)
 top-10   top     global route with   ab7b5dc        -0.006    -0.0       +0.040      66 (first  not run     4,706,769
-                 repair and                         (GR est.)            (GR est.)   pass)
+                 repair and                         (GR est)             (GR est)    pass)
                  antennas (5 left)
 top-11   top     GDS, whole          ab7b5dc        -0.994    -1.686     +0.02       66 (first  0           4,706,769
-                 sign-off run,                                                   pass)
+                 sign-off run,                                                       pass)
                  SIGNOFF FAIL
                  (slack, slew,
                  one clock pin)
 top-12   top     ECO round after     ab7b5dc        -0.996    not read   +0.012      66 (first  0 router    4,706,769
                  detailed routing,                  (ECO                 (ECO        pass)      (before
-                 stopped                            extract.)            extract.)              ECO)
+                 stopped                            extr.)               extract.)              ECO)
 top-13   top     top-11 with one     ab7b5dc        -0.516    -36.35     +0.029      66 (first  0           4,706,769
-                 ECO round, whole                                    (ECO        pass)
-                 sign-off run,                                       extract.)
+                 ECO round, whole                   (ECO                 (ECO        pass)
+                 sign-off run,                      extr.)               extract.)
                  SIGNOFF OPEN
+top-14   top     ECO stage (2        ab7b5dc        -0.098    not read   +0.031      57 (first  0 router    4,706,769
+                 rounds); final                     (ECO                 (ECO        pass)
+                 report stopped                     extr.)               extract.)
+                 (PSM-0069)
+top-15   top     top-11 with the     ab7b5dc        +0.185    0          +0.021      66 (first  0           4,706,769
+                 ECO stage of                                                        pass)
+                 d1cab12 (3
+                 rounds), whole
+                 sign-off run,
+                 SIGNOFF FAIL
 =======  ======  ==================  =============  ========  =========  ==========  =========  ==========  ==============
 
 (*) lane-1 ran on the lane RTL as it stood just before that commit; lane-2
 on the committed RTL.
 
-Records: lane-1 to lane-5 in lane.rst, top-1 to top-13 in top.rst. Pictures:
+Records: lane-1 to lane-5 in lane.rst, top-1 to top-15 in top.rst. Pictures:
 lane_place.png (lane-3, placed), lane_final.png (lane-4, routed metals),
 top_place.png (top-10, placed), top_congestion.png (top-5, gcells that
 overflowed in global routing, in red), top9_congestion.png and
 top10_congestion.png (the same for top-9 and top-10) top_final.png
 (top-5, routed metals) top11_final.png (top-11, routed metals, from the
-flow's final report) and top13_final.png (top-13, the same).
+flow's final report) top13_final.png (top-13, the same) and top15_final.png (top-15, the same).

@@ -717,3 +717,119 @@ pipeline path that the top's own sign-off names. Every path through the
 four lanes' ports met setup and hold in both modes at both corners; the
 least margin was hold into ``u_lane2`` at fast, +0.067 ns. Hold over the
 whole flat design was +0.029 ns at fast.
+
+top-14 and top-15: slew from extracted loads, repeaters along detours
+---------------------------------------------------------------------
+
+Reading top-11's slew misses with sign-off's ss parasitics
+(``build/signoff/topD``) gave their causes. Of the 189 failing nets, 149
+had a driver that one or more sizes up would mend: mostly ``buf_2`` and
+``buf_4`` repair buffers driving one real load and up to 33 antenna diodes
+(the lanes' and SRAMs' inputs carry a gate area of 0.06 um2 and no
+diffusion, so every long net into them takes many diodes). Twenty nets
+were of another kind: detailed routing had taken them round the lanes and
+banks, often through the margin between the core and the die edge, at two
+to seven times their pins' span. ``net11492`` joins two pins 413 um apart
+and runs 2,669 um on met1 and met2 (4.4 kohm, 0.51 pF); ``u_crossbar/net14353``
+runs 3,754 um and gave 3.45 ns at its load behind a ``buf_16``. Three were
+branch nets of the register tree (up to 3,855 um routed for 865 um of
+span), two were the lanes' leaf nets, which feed two lanes each over about
+1,780 um with 31 and 80 diodes, and one register hung on a branch net 684
+um from its driver (the clock pin at 266 ps).
+
+Changes (commits 37b5820 to the ECO's port fix):
+
+- ECO stage (flow/common/eco.tcl): slew and capacitance repair no longer
+  uses repair_design. Drivers of failing nets are upsized one size a pass,
+  each net keeping its extracted load (a sizing-only probe on top-11 with
+  sign-off's parasitics took the pins over the limit at ss from 1,261 to
+  400). Nets whose driver is already at its largest get repeaters at equal
+  steps along their routed path (600 um; 1,200 um on the clock tree), found
+  by walking the wire from the driver; the rest are split. New and resized
+  cells move to the nearest free row gap before legalising with every
+  unchanged cell locked (the legaliser alone failed on twelve repeaters,
+  DPL-0036). Each round's database is kept.
+- flow/common/rehang.tcl: a register on a branch net more than 150 um from
+  its driver moves to the nearest leaf buffer, after CTS and in the ECO.
+- flow/top/post_cts.tcl: a lane that shares a leaf buffer with another gets
+  a copy of it beside the original.
+- flow/top/config.mk: SLEW_MARGIN 45 and CAP_MARGIN 20. A margin of 50
+  stopped repair_design after placement with a segmentation fault, twice at
+  the same point; 30 and 40 ran (662 and 1,718 slew repairs against 2,900
+  at 45).
+
+**top-15** (build/exp/ecoE): top-11's routed database with the new ECO
+stage, three rounds at 6 threads (``make top-eco-again``, ECO_ROUNDS=3),
+then fill, the final report and GDS. Its own extraction read:
+
+=====================================  ========  =======  =======  =======
+figure                                 top-11    round 1  round 2  round 3
+=====================================  ========  =======  =======  =======
+worst setup, ss                        -1.116    -0.124   +0.116   +0.116
+worst hold, ff                         +0.021    -0.183   +0.031   +0.031
+pins over the slew limit, ss           1,260     99       7        3
+pins over the capacitance limit, ss    2         1        0        0
+cells added                                      102      27       1
+=====================================  ========  =======  =======  =======
+
+Round 1 put 91 repeaters on 33 nets and split 7 more; its hold miss came
+from repeaters on the lanes' leaf clock nets, which delay two lanes' clocks
+by two stages, and round 2's hold repair (16 buffers) mended it. The three
+pins left after round 3 are scan_out ports, each at the end of a 2,000 to
+3,200 um route from a buffer at its largest size: the repeater step did not
+yet count ports as loads (fixed after this run, and seen on top-15's round
+3 database to place 13 repeaters on those three nets). The chains' last
+registers stand far from the scan_out ports, which the stitching should
+take into account.
+
+A whole sign-off run on top-15 (``-D work=build/exp/ecoE``, signoff 1.6d)
+ends SIGNOFF FAIL with 27 checks passing, DRC (0), LVS, antennas, routing,
+the grid, IR drop (0.31%), power, equivalence, the RTL match, crossings,
+structure, the gate-level benches and the level check among them:
+
+- setup +0.185 ns in func at ss and hold +0.021 ns at ff, every mode and
+  corner met. The slack check fails only because the pending list still
+  held a row for it; the row is gone.
+- the register clock pin that stood at 283 ps now passes the clock slew
+  limit at tt;
+- open: port skew 0.611 ns at ss against 0.5 (37 of 304 port registers
+  over; ``g_stream[0].u_slice/head[14]`` at 5.131 ns against a mean of
+  4.52). top-11 read 0.441 ns. The repeaters that the ECO put on branch
+  nets of the register tree add a stage in front of part of the port
+  registers: repeaters on the tree must be balanced, or the tree's detours
+  removed at their cause (the branch nets that detailed routing took round
+  the lanes), before the ECO;
+- open: 5 pins over the slew limit at ss (2 at tt and ff): the three
+  scan_out ports of the round-3 database, worst ``scan_out[0]`` at 2.50 ns,
+  and the inputs of two register-tree buffers (``clkbuf_6_12`` and
+  ``clkbuf_6_13``, 0.751 and 0.753 ns against 0.75) that the ECO's own
+  extraction read just inside the limit;
+- open: the record, which waits for a passing run.
+
+**top-14** (build/exp/topF): the committed tree at 8 threads from
+placement (global placement repeated top-10's bit for bit). Global routing:
+57 gcells of overflow in the first pass (66 in top-10), slew repair with
+the 45% margin resized 1,427 cells and added 441 buffers, then setup
+-0.123 ns and hold +0.052 ns on global-routing parasitics, 3,230 antenna
+diodes and 3 nets over the ratio. Detailed routing took 37 minutes. The
+ECO stage read, on its extraction:
+
+=====================================  ========  =======  =======
+figure                                 routed    round 1  round 2
+=====================================  ========  =======  =======
+worst setup, ss                        -2.356    -0.868   -0.098
+worst hold, ff                         +0.002    -0.075   +0.031
+pins over the slew limit, ss           147       3        2
+pins over the capacitance limit, ss    1         0        0
+=====================================  ========  =======  =======
+
+The slew margin cut the routed slew misses from 1,260 (top-11) to 147, but
+routed setup was worse (-2.36 ns) and two rounds did not close it. The
+flow's final report then stopped on PSM-0069: the power analysis found
+seven cells whose VPWR no strap reaches, none of them added by the ECO,
+all placement or repair buffers in the rows at y = 900.6 um (just below
+the upper banks) and 725.9 to 726.5 um (just above the lower banks), plus
+an unconnected met5 shape at (1,860, 726) um. Those rows' rails do not
+meet the grid in top-14's placement; top-11 had no cell there. top-14 has
+no final database, GDS or sign-off run; keeping cells out of those rows,
+or joining their rails to the grid, is the next change.
