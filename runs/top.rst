@@ -833,3 +833,11 @@ an unconnected met5 shape at (1,860, 726) um. Those rows' rails do not
 meet the grid in top-14's placement; top-11 had no cell there. top-14 has
 no final database, GDS or sign-off run; keeping cells out of those rows,
 or joining their rails to the grid, is the next change.
+
+The project's flat timing check (tests/flat/run.sh) on top-15's final
+database, with the lane's own extracted parasitics, passed (FLAT_TIMING
+PASS): setup +0.189 ns in func at slow, hold +0.031 ns at fast, no
+negative slack in either mode at either corner; through the four lanes'
+ports the least margin is hold out of ``u_lane3`` at fast, +0.181 ns, and
+hold into ``u_lane2`` at fast, +0.189 ns. SRAM arcs are estimates (typical
+view only).
