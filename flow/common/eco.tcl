@@ -5,12 +5,14 @@
 # changed or were added.
 # Each round is reported to the log; the last round's figures stand.
 #
-# ECO_ROUNDS          rounds at most (default 2)
+# ECO_ROUNDS          rounds at most (default 3)
 # ECO_SETUP_MARGIN    setup margin in ns (default 0.02)
 # ECO_HOLD_MARGIN     hold margin in ns (default 0.03)
 # ECO_SPEF_STEM       the round's extraction goes to STEM_CORNER.spef
 # ECO_SETUP_TRIGGER   a round runs while setup slack is below this (default 0)
 # ECO_HOLD_TRIGGER    a round runs while hold slack is below this (default 0)
+# ECO_SLEW_MARGIN     share under the SDC's slew limit that repair aims at
+#                     (default 0.03)
 #
 # Hooks are sourced inside a procedure: state shared with the procedures
 # below lives in the eco namespace.
@@ -18,12 +20,41 @@
 source $::env(COMMON_FLOW)/rehang.tcl
 
 namespace eval ::eco {
-    variable rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+    variable rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
     variable setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.02}]
     variable hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.03}]
     variable stem [expr {[info exists ::env(ECO_SPEF_STEM)] ? $::env(ECO_SPEF_STEM) : "$::env(RESULTS_DIR)/5_2_eco"}]
     variable setup_trigger [expr {[info exists ::env(ECO_SETUP_TRIGGER)] ? $::env(ECO_SETUP_TRIGGER) : 0.0}]
     variable hold_trigger [expr {[info exists ::env(ECO_HOLD_TRIGGER)] ? $::env(ECO_HOLD_TRIGGER) : 0.0}]
+    variable slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0.03}]
+}
+
+# The detailed routing stage does not apply the platform's list of cells
+# not to use, and in run top-14 setup repair here put seven probe cells
+# (probec_p_8, whose supply pin is on met5) into rows that the grid reaches
+# only on met1, which stopped the final report (PSM-0069).
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Slew is repaired to a limit a little under the SDC's: the ECO's
+# extraction and sign-off's differ by a few picoseconds on some nets, and
+# in run top-15 two tree buffers that passed here missed by 1 and 3 ps at
+# sign-off. The limit is read from the stage's SDC; without it the ECO
+# stops, since repairing to no limit would pass every net.
+proc ::eco::tighten_slew {} {
+    variable slew_margin
+    set sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+    set limit ""
+    set file [open $sdc]
+    foreach line [split [read $file] \n] {
+        regexp {^set_max_transition\s+([0-9.]+)\s+\[current_design\]} $line -> limit
+    }
+    close $file
+    if {$limit eq ""} {
+        utl::error FLW 943 "eco: $sdc sets no slew limit on the design"
+    }
+    set target [expr {$limit * (1.0 - $slew_margin)}]
+    set_max_transition $target [current_design]
+    utl::info FLW 944 [format "eco: slew repaired to %.4f ns, the SDC's %.4f ns less %.0f%%" $target $limit [expr {100 * $slew_margin}]]
 }
 
 # Extract each corner with its own rules, in a session of its own (see
@@ -307,6 +338,31 @@ proc ::eco::fresh_names {stem} {
 # by hand since insert_buffer refuses the tree's nets. Only a standard
 # cell's pin (an antenna diode's too) gives a site, so the buffer lands in
 # a row. The new net is timed on estimates until the next extraction.
+# On the clock tree a new buffer must not add a stage, or every register
+# behind it arrives a buffer's delay late: in run top-15 five repeaters on
+# register-tree branch nets put 37 port registers up to 0.61 ns past the
+# mean. Where a clock net's driver is a non-inverting buffer, the new
+# buffer hangs from that driver's input net, as its sibling, so the loads
+# it takes keep their depth in the tree. Any other net is its own parent.
+proc ::eco::tree_parent {net} {
+    if {[$net getSigType] ne "CLOCK"} {
+        return $net
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]]} {
+            return $net
+        }
+        set inputs [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+        if {[llength $inputs] != 1 || [[lindex $inputs 0] getNet] eq "NULL"} {
+            return $net
+        }
+        return [[lindex $inputs 0] getNet]
+    }
+    return $net
+}
+
 proc ::eco::split_net {net output loads count} {
     set block [ord::get_db_block]
     set kind [expr {[$net getSigType] eq "CLOCK" ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__buf_16"}]
@@ -314,7 +370,7 @@ proc ::eco::split_net {net output loads count} {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $kind] $buffer_name]
     set new_net [odb::dbNet_create $block $net_name]
     $new_net setSigType [$net getSigType]
-    [$buffer findITerm A] connect $net
+    [$buffer findITerm A] connect [tree_parent $net]
     [$buffer findITerm X] connect $new_net
     foreach iterm $loads {
         $iterm disconnect
@@ -612,7 +668,9 @@ proc ::eco::repeat_nets {instances} {
         }
         set repeaters [expr {int(ceil(double($far) / $step)) - 1}]
         set kind [expr {[$net getSigType] eq "CLOCK" ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__buf_16"}]
-        set current $net
+        # the first repeater on the clock tree is the driver's sibling
+        # (tree_parent); those after it follow in a chain
+        set current [tree_parent $net]
         for {set i 1} {$i <= $repeaters} {incr i} {
             set at [expr {$far * $i / ($repeaters + 1)}]
             lassign [point_along $tree $far_node $at] point downstream
@@ -819,6 +877,7 @@ proc ::eco::round {index} {
     }
 }
 
+::eco::tighten_slew
 ::eco::extract
 lassign [::eco::worst] setup hold slews caps
 utl::info FLW 930 "eco: routed worst setup $setup ns, hold $hold ns, $slews slew and $caps capacitance violations"
