@@ -343,7 +343,11 @@ proc ::eco::fresh_names {stem} {
 # register-tree branch nets put 37 port registers up to 0.61 ns past the
 # mean. Where a clock net's driver is a non-inverting buffer, the new
 # buffer hangs from that driver's input net, as its sibling, so the loads
-# it takes keep their depth in the tree. Any other net is its own parent.
+# it takes keep their depth in the tree. Any other net is its own parent,
+# and so is a net whose parent carries a non-default rule: in run top-16a,
+# hanging the lane clocks' repeaters from the trunk clknet_0_clk left
+# incremental global routing congested round it, and detailed routing
+# refused the guides (DRT-0352).
 proc ::eco::tree_parent {net} {
     if {[$net getSigType] ne "CLOCK"} {
         return $net
@@ -358,7 +362,11 @@ proc ::eco::tree_parent {net} {
         if {[llength $inputs] != 1 || [[lindex $inputs 0] getNet] eq "NULL"} {
             return $net
         }
-        return [[lindex $inputs 0] getNet]
+        set parent [[lindex $inputs 0] getNet]
+        if {[$parent getNonDefaultRule] ne "NULL"} {
+            return $net
+        }
+        return $parent
     }
     return $net
 }
