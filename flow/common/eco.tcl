@@ -344,10 +344,11 @@ proc ::eco::fresh_names {stem} {
 # mean. Where a clock net's driver is a non-inverting buffer, the new
 # buffer hangs from that driver's input net, as its sibling, so the loads
 # it takes keep their depth in the tree. Any other net is its own parent,
-# and so is a net whose parent carries a non-default rule: in run top-16a,
-# hanging the lane clocks' repeaters from the trunk clknet_0_clk left
-# incremental global routing congested round it, and detailed routing
-# refused the guides (DRT-0352).
+# and so is a net whose parent carries a non-default rule: in the first
+# attempt of run top-16, hanging the lane clocks' repeaters from the trunk
+# clknet_0_clk made global routing drop the trunk's rule round them
+# (GRT-0273). That attempt, and the second one without it, then stopped
+# when detailed routing refused the guides after antenna repair (DRT-0352).
 proc ::eco::tree_parent {net} {
     if {[$net getSigType] ne "CLOCK"} {
         return $net
