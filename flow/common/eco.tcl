@@ -148,9 +148,12 @@ proc ::eco::trim_hold_cells {} {
         }
     }
     foreach endpoint $endpoints {
-        set room [expr {[get_property [get_pins $endpoint] slack_min] * 1e9 - $hold_margin}]
+        # an output port ends a path too; it is no pin, and its path is
+        # left to timing repair (run top-17 stopped here on scan_out[3])
+        set pin [get_pins -quiet $endpoint]
         set iterm [$block findITerm $endpoint]
-        if {$iterm eq "NULL"} continue
+        if {$pin eq "" || $iterm eq "NULL"} continue
+        set room [expr {[get_property $pin slack_min] * 1e9 - $hold_margin}]
         set cells {}
         for {set step 0} {$step < 32} {incr step} {
             set net [$iterm getNet]
