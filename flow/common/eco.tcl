@@ -844,7 +844,11 @@ proc ::eco::round {index} {
     lassign [size_drivers] stuck undriven
     split_nets [repeat_nets $stuck] $undriven
     trim_hold_cells
-    repair_timing -setup -setup_margin $setup_margin -verbose
+    # Buffer removal is left out: on top-17's second round it crashed the
+    # resizer (a segmentation fault in UnbufferMove's slew estimate, deep
+    # in Resizer::stitchTrees), and the buffers here are the repeaters and
+    # repair buffers that the routed nets need.
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
     repair_timing -hold -hold_margin $hold_margin -verbose
     set changed {}
     foreach inst [$block getInsts] {
