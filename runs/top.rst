@@ -826,13 +826,16 @@ pins over the capacitance limit, ss    1         0        0
 The slew margin cut the routed slew misses from 1,260 (top-11) to 147, but
 routed setup was worse (-2.36 ns) and two rounds did not close it. The
 flow's final report then stopped on PSM-0069: the power analysis found
-seven cells whose VPWR no strap reaches, none of them added by the ECO,
-all placement or repair buffers in the rows at y = 900.6 um (just below
-the upper banks) and 725.9 to 726.5 um (just above the lower banks), plus
-an unconnected met5 shape at (1,860, 726) um. Those rows' rails do not
-meet the grid in top-14's placement; top-11 had no cell there. top-14 has
-no final database, GDS or sign-off run; keeping cells out of those rows,
-or joining their rails to the grid, is the next change.
+seven cells whose VPWR it could not reach, each with an unconnected met5
+shape over it. This record first read the cause as rows beside the banks
+whose rails miss the grid; that was wrong. The seven are placement buffers
+(``place9025``, ``place9144`` and others) that the ECO's setup repair had
+swapped for ``sky130_fd_sc_hd__probec_p_8``, a probe cell whose supply pin
+is drawn on met5: the detailed routing stage, in which the ECO runs, does
+not apply the platform's list of cells not to use (3_place, 4_cts and
+5_1_grt hold no probe cell; the met4 straps of both supplies cross the rails
+of those rows). The ECO now applies the list itself. top-14 has no final
+database, GDS or sign-off run.
 
 The project's flat timing check (tests/flat/run.sh) on top-15's final
 database, with the lane's own extracted parasitics, passed (FLAT_TIMING

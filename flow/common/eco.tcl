@@ -848,7 +848,13 @@ proc ::eco::round {index} {
     # resizer (a segmentation fault in UnbufferMove's slew estimate, deep
     # in Resizer::stitchTrees), and the buffers here are the repeaters and
     # repair buffers that the routed nets need.
-    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+    # Rebuffering reads the nets' global routes, and on some routed nets it
+    # cannot build a tree from them (RSZ-0074, top-17's third attempt).
+    # What setup repair changed up to such a stop stays, the round goes on,
+    # and the next extraction reads the result.
+    if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose} message]} {
+        utl::warn FLW 945 "eco: setup repair stopped: $message"
+    }
     repair_timing -hold -hold_margin $hold_margin -verbose
     set changed {}
     foreach inst [$block getInsts] {
