@@ -375,6 +375,41 @@ proc ::eco::tree_parent {net} {
     return $net
 }
 
+# A tree buffer whose loads all moved behind its new sibling drives
+# nothing: sign-off's structure and equivalence checks failed on three such
+# buffers in top-16 and top-17 (clkbuf_6_21__f_clk_regs among them). Each
+# goes, with its net; the input net is rerouted as a touched net. Removing
+# one can leave its own driver idle, so this repeats.
+proc ::eco::idle_tree_buffers {} {
+    set idle {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+            if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+                lappend idle $inst
+            }
+        }
+    }
+    return $idle
+}
+
+proc ::eco::drop_idle_tree_buffers {} {
+    set count 0
+    while {[llength [set idle [idle_tree_buffers]]] > 0} {
+        foreach inst $idle {
+            set net [[$inst findITerm X] getNet]
+            utl::info FLW 946 "eco: [$inst getName] drives nothing on the clock tree and goes, with [$net getName]"
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr count
+        }
+    }
+    return $count
+}
+
 proc ::eco::split_net {net output loads count} {
     set block [ord::get_db_block]
     set kind [expr {[$net getSigType] eq "CLOCK" ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__buf_16"}]
@@ -843,6 +878,7 @@ proc ::eco::round {index} {
     ::rehang::registers 150
     lassign [size_drivers] stuck undriven
     split_nets [repeat_nets $stuck] $undriven
+    drop_idle_tree_buffers
     trim_hold_cells
     # Buffer removal is left out: on top-17's second round it crashed the
     # resizer (a segmentation fault in UnbufferMove's slew estimate, deep
@@ -903,10 +939,13 @@ proc ::eco::round {index} {
 ::eco::extract
 lassign [::eco::worst] setup hold slews caps
 utl::info FLW 930 "eco: routed worst setup $setup ns, hold $hold ns, $slews slew and $caps capacitance violations"
-for {set index 1} {$index <= $::eco::rounds} {incr index} {
-    if {$setup >= $::eco::setup_trigger && $hold >= $::eco::hold_trigger && $slews == 0 && $caps == 0} {
+# a database that already holds an idle tree buffer gets a round for it
+set idle [llength [::eco::idle_tree_buffers]]
+for {set index 1} {$index <= max($::eco::rounds, $idle ? 1 : 0)} {incr index} {
+    if {$setup >= $::eco::setup_trigger && $hold >= $::eco::hold_trigger && $slews == 0 && $caps == 0 && !$idle} {
         break
     }
+    set idle 0
     ::eco::round $index
     # each round's routed database stays, to restart from
     write_db $::eco::stem.round$index.odb
