@@ -862,11 +862,12 @@ proc ::eco::round {index} {
     set block [ord::get_db_block]
     set before [snapshot]
 
-    # Only new and resized cells may move in legalisation.
+    # Only new and resized cells may move in legalisation. The cells are
+    # kept by name, since the round may remove some (drop_idle_tree_buffers).
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
-            lappend locked $inst
+            lappend locked [$inst getName]
         }
     }
 
@@ -900,6 +901,7 @@ proc ::eco::round {index} {
         }
     }
     make_room $changed
+    set locked [lmap name $locked {expr {[set inst [$block findInst $name]] ne "NULL" ? $inst : [continue]}}]
     foreach inst $locked {
         if {[dict exists $before [$inst getName]]
             && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
