@@ -410,6 +410,30 @@ proc ::eco::drop_idle_tree_buffers {} {
     return $count
 }
 
+# A repeater that takes an output port puts the port on a new net, while
+# the old net keeps the port's name; the written netlist then joins the
+# register's net and the last repeater's net under one name, which sign-off
+# read as a loop through the repeaters and two drivers on scan_out[2] and
+# scan_out[3] (top-17). Where another net bears a port's name, that net
+# takes a fresh name and the net that holds the port takes the port's.
+proc ::eco::port_net_names {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        set name [$bterm getName]
+        if {$net eq "NULL" || [$net getName] eq $name || [llength [$net getBTerms]] != 1} continue
+        set other [$block findNet $name]
+        if {$other eq "NULL"} continue
+        lassign [fresh_names eco_port] unused fresh
+        $other rename $fresh
+        utl::info FLW 947 "eco: the net [$net getName] holds port $name and takes its name"
+        $net rename $name
+        incr renamed
+    }
+    return $renamed
+}
+
 proc ::eco::split_net {net output loads count} {
     set block [ord::get_db_block]
     set kind [expr {[$net getSigType] eq "CLOCK" ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__buf_16"}]
@@ -879,6 +903,7 @@ proc ::eco::round {index} {
     ::rehang::registers 150
     lassign [size_drivers] stuck undriven
     split_nets [repeat_nets $stuck] $undriven
+    port_net_names
     drop_idle_tree_buffers
     trim_hold_cells
     # Buffer removal is left out: on top-17's second round it crashed the
@@ -938,6 +963,7 @@ proc ::eco::round {index} {
 }
 
 ::eco::tighten_slew
+::eco::port_net_names
 ::eco::extract
 lassign [::eco::worst] setup hold slews caps
 utl::info FLW 930 "eco: routed worst setup $setup ns, hold $hold ns, $slews slew and $caps capacitance violations"
