@@ -376,10 +376,10 @@ proc ::eco::tree_parent {net} {
 }
 
 # A tree buffer whose loads all moved behind its new sibling drives
-# nothing: sign-off's structure and equivalence checks failed on three such
-# buffers in top-16 and top-17 (clkbuf_6_21__f_clk_regs among them). Each
-# goes, with its net; the input net is rerouted as a touched net. Removing
-# one can leave its own driver idle, so this repeats.
+# nothing and serves no function: clkbuf_6_21__f_clk_regs in top-16,
+# clkbuf_6_7 and clkbuf_6_23 in top-17 (sign-off's structure check did not
+# name them). Each goes, with its net; the input net is rerouted as a
+# touched net. Removing one can leave its own driver idle, so this repeats.
 proc ::eco::idle_tree_buffers {} {
     set idle {}
     foreach inst [[ord::get_db_block] getInsts] {
