@@ -70,15 +70,33 @@ top-15   top     top-11 with the     ab7b5dc        +0.185    0          +0.021 
                  rounds), whole
                  sign-off run,
                  SIGNOFF FAIL
+top-16   top     top-11 with the     ab7b5dc        +0.162    0          +0.024      66 (first  0           4,706,769
+                 ECO of 0648e09                                                      pass)
+                 (3 rounds), whole
+                 sign-off run,
+                 SIGNOFF FAIL
+top-17   top     committed flow      ab7b5dc        -0.549    -1.28      +0.046      57 (first  0           4,706,769
+                 from top-14's                                                       pass)
+                 global route, ECO
+                 (2 rounds), whole
+                 sign-off run,
+                 SIGNOFF FAIL
+top-18   top     top-16 with one     ab7b5dc        +0.164    0          +0.023      66 (first  0           4,706,769
+                 ECO round of                                                        pass)
+                 1d77975, whole
+                 sign-off run,
+                 SIGNOFF FAIL (rows
+                 left on the
+                 pending list)
 =======  ======  ==================  =============  ========  =========  ==========  =========  ==========  ==============
 
 (*) lane-1 ran on the lane RTL as it stood just before that commit; lane-2
 on the committed RTL.
 
-Records: lane-1 to lane-5 in lane.rst, top-1 to top-15 in top.rst. Pictures:
+Records: lane-1 to lane-5 in lane.rst, top-1 to top-18 in top.rst. Pictures:
 lane_place.png (lane-3, placed), lane_final.png (lane-4, routed metals),
 top_place.png (top-10, placed), top_congestion.png (top-5, gcells that
 overflowed in global routing, in red), top9_congestion.png and
 top10_congestion.png (the same for top-9 and top-10) top_final.png
 (top-5, routed metals) top11_final.png (top-11, routed metals, from the
-flow's final report) top13_final.png (top-13, the same) and top15_final.png (top-15, the same).
+flow's final report) top13_final.png (top-13, the same), top15_final.png (top-15, the same) and top18_final.png (top-18, the same).
