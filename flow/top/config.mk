@@ -86,6 +86,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # first pass's remainder in top-10.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antenna.tcl
+
+# eco
 # The ECO stage times the routed top with both corners extracted by the
 # sign-off rules and repairs what is left. On the lane's routed database its
 # extraction read setup 34 ps better and hold 2 ps worse than sign-off

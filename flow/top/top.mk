@@ -27,10 +27,14 @@ top-views: $(TOP_SRAM_VIEWS)
 	done
 
 # Each section of config.mk gets a stamp that changes only with its text, so
-# an edit restarts the flow at the stage that reads it.
+# an edit restarts the flow at the stage that reads it. Only the known
+# headings start a section: a comment line of plain words inside the
+# routing section once ended it early, and the ECO's settings after it
+# restarted nothing.
+TOP_SECTIONS := views|corners|synthesis|floorplan|placement|clock tree|routing|eco
 $(TOP_SETTINGS)/%.mk: $(TOP_CONFIG) $(TOP_ROOT)/flow/top/config.mk
 	@mkdir -p $(@D)
-	@awk '/^# [a-z ]+$$/{section = $$2} section == "$*"' $(sort $(TOP_ROOT)/flow/top/config.mk $(TOP_CONFIG)) > $@.new
+	@awk '/^# ($(TOP_SECTIONS))$$/{section = $$2} section == "$*"' $(sort $(TOP_ROOT)/flow/top/config.mk $(TOP_CONFIG)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # A stage's first result is deleted when one of its own inputs is newer.
@@ -50,7 +54,7 @@ $(eval $(call top_restart,4_1_cts.odb,$(TOP_SETTINGS)/clock.mk $(TOP_ROOT)/flow/
     $(TOP_ROOT)/flow/top/post_cts.tcl $(TOP_ROOT)/flow/common/post_cts.tcl $(TOP_ROOT)/flow/common/rehang.tcl))
 $(eval $(call top_restart,5_1_grt.odb,$(TOP_SETTINGS)/routing.mk \
     $(TOP_ROOT)/flow/top/global_route.tcl $(TOP_ROOT)/flow/top/antenna.tcl))
-$(eval $(call top_restart,5_2_route.odb,$(TOP_ROOT)/flow/common/eco.tcl $(TOP_ROOT)/flow/common/extract.tcl \
+$(eval $(call top_restart,5_2_route.odb,$(TOP_SETTINGS)/eco.mk $(TOP_ROOT)/flow/common/eco.tcl $(TOP_ROOT)/flow/common/extract.tcl \
     $(TOP_ROOT)/flow/common/rehang.tcl))
 
 TOP_SYNTH_STALE := $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil
