@@ -87,7 +87,9 @@ top-18   top     top-16 with one     ab7b5dc        +0.164    0          +0.023 
                  sign-off run,
                  SIGNOFF FAIL (rows
                  left on the
-                 pending list)
+                 pending list);
+                 repeated: SIGNOFF
+                 PASS
 =======  ======  ==================  =============  ========  =========  ==========  =========  ==========  ==============
 
 (*) lane-1 ran on the lane RTL as it stood just before that commit; lane-2
