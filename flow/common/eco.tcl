@@ -12,7 +12,7 @@
 # ECO_SETUP_TRIGGER   a round runs while setup slack is below this (default 0)
 # ECO_HOLD_TRIGGER    a round runs while hold slack is below this (default 0)
 # ECO_SLEW_MARGIN     share under the SDC's slew limit that repair aims at
-#                     (default 0.03)
+#                     (default 0.03; the top sets 0.01)
 #
 # Hooks are sourced inside a procedure: state shared with the procedures
 # below lives in the eco namespace.

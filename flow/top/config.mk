@@ -98,4 +98,10 @@ export ECO_SETUP_TRIGGER = 0.05
 export ECO_SETUP_MARGIN = 0.08
 export ECO_HOLD_TRIGGER = 0.01
 export ECO_HOLD_MARGIN = 0.03
+# Slew is repaired 1% under the SDC's limit. Sign-off read two tree
+# buffers 1 and 3 ps over the limit that the ECO, at no margin, had passed
+# (top-15); with 3% the first round of top-16's attempts upsized enough
+# drivers that detailed routing refused the guides after antenna repair
+# (DRT-0352), while at no margin every round routed (top-16, top-18).
+export ECO_SLEW_MARGIN = 0.01
 export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre

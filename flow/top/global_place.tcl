@@ -2,10 +2,16 @@ source [file join [file dirname [info script]] plan.tcl]
 source $::env(COMMON_FLOW)/scan.tcl
 
 # Ten chains of equal length. Each lane chain goes on from its lane's
-# scan_out pin through a run of the top's own flops nearest to that pin, and
-# the remaining flops form chains 8 and 9. The lanes' scan_in pins stay on
-# the top's ports, as in the RTL. No chain ends on the first stage of the
-# reset synchronizer.
+# scan_out pin through a run of the top's own flops that lie along the way
+# from that pin to the chain's scan_out port, so that the chain ends beside
+# its port; the remaining flops form chains 8 and 9. The lanes' scan_in pins
+# stay on the top's ports, as in the RTL. No chain ends on the first stage
+# of the reset synchronizer.
+#
+# When the run simply took the flops nearest to the lane's pin, a chain of a
+# lane ended in the cross and its last net crossed the die to the south
+# edge: in run top-17 detailed routing took scan_out[3]'s net round a bank
+# through 13 buffers, 4.47 ns against the scan ports' 6.0 ns budget.
 set lane_db [odb::dbDatabase_create]
 odb::read_db $lane_db $::env(LANE_RESULTS)/3_place.odb
 set lane_flops 0
@@ -15,46 +21,57 @@ foreach inst [[[$lane_db getChip] getBlock] getInsts] {
 odb::dbDatabase_destroy $lane_db
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set pool [scan_flops]
 set length [expr {(4 * $lane_flops + [llength $pool] + 9) / 10}]
 set prefix [expr {max(0, $length - $lane_flops / 2)}]
 set macros [plan::find_macros]
+# the width of the slices along the way, across which the path turns
+set slice [expr {25 * $dbu}]
 for {set chain 0} {$chain < 8} {incr chain} {
     set lane [dict get $macros u_lane[expr {$chain / 2}]]
     set lane_pin [$lane findITerm "scan_out\[[expr {$chain % 2}]\]"]
-    set x [[$lane_pin getBBox] xCenter]
-    set y [[$lane_pin getBBox] yCenter]
-    set by_distance {}
+    set px [[$lane_pin getBBox] xCenter]
+    set py [[$lane_pin getBBox] yCenter]
+    set port_box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+    set qx [$port_box xCenter]
+    set qy [$port_box yCenter]
+
+    # the flops nearest to the straight way, by the sum of their distances
+    # from the pin and from the port
+    set by_cost {}
     foreach flop $pool {
         lassign [$flop getLocation] fx fy
-        lappend by_distance [list [expr {abs($fx - $x) + abs($fy - $y)}] $flop]
+        set cost [expr {hypot($fx - $px, $fy - $py) + hypot($fx - $qx, $fy - $qy)}]
+        lappend by_cost [list $cost $flop]
     }
-    set by_distance [lsort -integer -index 0 $by_distance]
-    set chosen [lrange $by_distance 0 [expr {$prefix - 1}]]
+    set by_cost [lsort -real -index 0 $by_cost]
+    set chosen {}
+    foreach entry [lrange $by_cost 0 [expr {$prefix - 1}]] { lappend chosen [lindex $entry 1] }
     set pool {}
-    foreach entry [lrange $by_distance $prefix end] { lappend pool [lindex $entry 1] }
+    foreach entry [lrange $by_cost $prefix end] { lappend pool [lindex $entry 1] }
 
-    # a nearest-neighbour path out from the lane's pin
-    set left {}
-    foreach entry $chosen { lappend left [lindex $entry 1] }
+    # Along the way from pin to port in slices, each slice crossed in the
+    # direction opposite to the one before.
+    set span [expr {hypot($qx - $px, $qy - $py)}]
+    if {$span > 0} {
+        set ux [expr {($qx - $px) / $span}]
+        set uy [expr {($qy - $py) / $span}]
+    } else {
+        set ux 1.0
+        set uy 0.0
+    }
+    set order {}
+    foreach flop $chosen {
+        lassign [$flop getLocation] fx fy
+        set along [expr {($fx - $px) * $ux + ($fy - $py) * $uy}]
+        set across [expr {($fy - $py) * $ux - ($fx - $px) * $uy}]
+        set step [expr {int(floor($along / $slice))}]
+        lappend order [list $step [expr {$step % 2 ? -$across : $across}] $flop]
+    }
     set path {}
-    while {[llength $left] > 0} {
-        set best 0
-        set best_distance -1
-        set index 0
-        foreach flop $left {
-            lassign [$flop getLocation] fx fy
-            set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-            if {$best_distance < 0 || $distance < $best_distance} {
-                set best $index
-                set best_distance $distance
-            }
-            incr index
-        }
-        set flop [lindex $left $best]
-        set left [lreplace $left $best $best]
-        lappend path $flop
-        lassign [$flop getLocation] x y
+    foreach entry [lsort -integer -index 0 [lsort -real -index 1 $order]] {
+        lappend path [lindex $entry 2]
     }
     if {[llength $path] > 1 && [string match *u_reset_sync*stage1* [[lindex $path end] getName]]} {
         set path [lreplace $path end-1 end [lindex $path end] [lindex $path end-1]]
