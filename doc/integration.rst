@@ -211,8 +211,9 @@ Scan
 ----
 
 All registers are on ten scan chains. ``scan_in[2n+1:2n]`` and
-``scan_out[2n+1:2n]`` carry the two chains of lane n, with 212 of the top's
-flops ahead of each lane chain, and ``scan_in[9:8]`` and ``scan_out[9:8]``
+``scan_out[2n+1:2n]`` carry the two chains of lane n. Each goes on after the
+lane's own flops through 212 of the top's flops, which lie along the way from
+the lane's pin to the chain's ``scan_out`` port, and ``scan_in[9:8]`` and ``scan_out[9:8]``
 carry the two chains of the top's own logic.
 
 =====  ========================  ======  ==========================

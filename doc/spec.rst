@@ -392,8 +392,10 @@ Test
 
 Every register is a scan flop. There are ten chains: two in each lane and two
 for the top's own logic. The flow stitches each level's chains by placement
-after global placement and balances their lengths. The chain lengths will come
-from that stitching.
+after global placement and balances their lengths. At the top, each lane chain
+goes on from its lane's ``scan_out`` pin through the top's flops that lie along
+the straight way to the chain's ``scan_out`` port, so that it ends beside the
+port; the top's own two chains take the rest in a serpentine.
 
 ============  =========================  ==========================
 chains        inputs                     outputs
