@@ -88,35 +88,91 @@ for {set chain 0} {$chain < 8} {incr chain} {
     utl::info FLW 903 "scan chain $chain: [llength $chosen] top flops after [$lane getName]"
 }
 
-# chains 8 and 9: a serpentine through the rest, cut in two
+# Chains 8 and 9: the rest, cut into a western and an eastern half, each
+# for the chain whose ports lie further that way. Seen from the middle of
+# its two ports on the south edge, a chain runs out and back through
+# sectors of equal angle, so that it starts and ends beside its ports. A
+# serpentine of rows over the whole die, cut in two, ended chain 8 at the
+# east edge and chain 9 at the north edge, 2,500 and 1,850 um from their
+# ports (placement of the first run of this stitching).
 set core [$block getCoreArea]
-set band [expr {int(sqrt(3.0 * [$core dx] * [$core dy] / max(1, [llength $pool])))}]
-set order {}
-foreach flop $pool {
-    lassign [$flop getLocation] x y
-    set row [expr {($y - [$core yMin]) / $band}]
-    lappend order [list $row [expr {$row % 2 ? -$x : $x}] $flop]
+proc port_centre {name} {
+    set box [[[ord::get_db_block] findBTerm $name] getBBox]
+    return [list [$box xCenter] [$box yCenter]]
 }
-set order [lsort -integer -index 0 [lsort -integer -index 1 $order]]
-set half [expr {([llength $order] + 1) / 2}]
-foreach chain {8 9} run [list [lrange $order 0 $half-1] [lrange $order $half end]] {
-    if {[string match *u_reset_sync*stage1* [[lindex $run end 2] getName]]} {
-        set run [lreplace $run end-1 end [lindex $run end] [lindex $run end-1]]
+set middles {}
+foreach chain {8 9} {
+    lassign [port_centre "scan_in\[$chain\]"] ix iy
+    lassign [port_centre "scan_out\[$chain\]"] ox oy
+    dict set middles $chain [list [expr {($ix + $ox) / 2.0}] [expr {($iy + $oy) / 2.0}]]
+}
+set by_x {}
+foreach flop $pool {
+    lappend by_x [list [lindex [$flop getLocation] 0] $flop]
+}
+set by_x [lsort -integer -index 0 $by_x]
+set half [expr {([llength $by_x] + 1) / 2}]
+set halves [list [lrange $by_x 0 $half-1] [lrange $by_x $half end]]
+if {[lindex [dict get $middles 8] 0] > [lindex [dict get $middles 9] 0]} {
+    set halves [lreverse $halves]
+}
+foreach chain {8 9} run $halves {
+    lassign [dict get $middles $chain] mx my
+    set polar {}
+    set radii {}
+    foreach entry $run {
+        set flop [lindex $entry 1]
+        lassign [$flop getLocation] fx fy
+        set radius [expr {hypot($fx - $mx, $fy - $my)}]
+        lappend polar [list [expr {atan2($fy - $my, $fx - $mx)}] $radius $flop]
+        lappend radii $radius
+    }
+    set angles [lmap entry $polar {lindex $entry 0}]
+    set low [tcl::mathfunc::min {*}$angles]
+    set range [expr {max(1e-6, [tcl::mathfunc::max {*}$angles] - $low)}]
+    # sectors about as wide at the middle radius as the rows of a
+    # serpentine that gives each flop three times its share of width
+    set band [expr {sqrt(3.0 * [$core dx] * [$core dy] / 2.0 / max(1, [llength $run]))}]
+    set middle_radius [lindex [lsort -real $radii] [expr {[llength $radii] / 2}]]
+    set sectors [expr {max(2, 2 * int(round($range * $middle_radius / $band / 2.0)))}]
+    set order {}
+    foreach entry $polar {
+        lassign $entry angle radius flop
+        set sector [expr {min($sectors - 1, int(($angle - $low) / $range * $sectors))}]
+        lappend order [list $sector [expr {$sector % 2 ? -$radius : $radius}] $flop]
+    }
+    set order [lsort -integer -index 0 [lsort -real -index 1 $order]]
+    set path [lmap entry $order {lindex $entry 2}]
+    if {[string match *u_reset_sync*stage1* [[lindex $path end] getName]]} {
+        set path [lreplace $path end-1 end [lindex $path end] [lindex $path end-1]]
     }
     set net [chain_head_net "scan_in\[$chain\]"]
-    foreach entry $run {
-        set flop [lindex $entry 2]
+    foreach flop $path {
         [$flop findITerm SCD] connect $net
         set net [output_net $flop Q]
     }
     connect_chain_tail "scan_out\[$chain\]" $net
-    utl::info FLW 902 "scan chain $chain: [llength $run] flops"
+    utl::info FLW 902 "scan chain $chain: [llength $path] flops in $sectors sectors"
 }
 
-# scan port buffers beside their pins on the south edge
+# The scan ports' buffers go beside their pins on the south edge: the ones
+# that stitching added, and those that the flow put on the ports, which
+# global placement had left beside the lanes' scan pins. scan_out[0]'s
+# buffer stood at the north edge, 1,800 um from its pin, so that the chain's
+# last net ran up to it and back (placement of the first run of this
+# stitching).
 foreach bterm [$block getBTerms] {
-    set buffer [$block findInst "[string map {[ _ ] {}} [$bterm getName]]_buffer"]
-    if {$buffer eq "NULL"} continue
+    if {![string match {scan_in\[*} [$bterm getName]] && ![string match {scan_out\[*} [$bterm getName]]} continue
+    set net [$bterm getNet]
+    set buffer NULL
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[is_buffer $inst] && [llength [$net getITerms]] == 1} { set buffer $inst }
+    }
+    if {$buffer eq "NULL"} {
+        utl::warn FLW 904 "[$bterm getName] has no buffer of its own"
+        continue
+    }
     set pin [$bterm getBBox]
     set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
     set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
