@@ -753,6 +753,25 @@ proc ::eco::repeat_nets {instances} {
                 }
             }
             if {[llength $moved] == 0} break
+            # Where every load lies beyond the first point of a lifted
+            # repeater, the repeater would leave the tree buffer driving
+            # nothing. The buffer moves to that point instead: it keeps its
+            # input and its depth, and no cell is added or removed. In the
+            # first runs with this stage in the flow (top-19 and top-20), removing
+            # such idle buffers after the flow's own detailed routing
+            # crashed the router's pin access in the same session (signal
+            # 11 in FlexPA::genInstRowPattern) on both placements tried.
+            if {$i == 1 && $current ne $net && [llength $moved] == [llength $load_nodes]} {
+                lassign [free_site {*}$point] x y
+                $inst setLocation $x $y
+                $inst setPlacementStatus PLACED
+                utl::info FLW 948 [format "eco: tree buffer %s moves to (%.0f, %.0f) um, %.0f of %.0f um along the route of %s, since all %d loads lie beyond" \
+                    $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$at / double($dbu)}] \
+                    [expr {$far / double($dbu)}] [$net getName] [llength $moved]]
+                set current $net
+                incr count
+                continue
+            }
             lassign [fresh_names eco_repeater] buffer_name net_name
             set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $kind] $buffer_name]
             set new_net [odb::dbNet_create $block $net_name]
@@ -921,7 +940,8 @@ proc ::eco::round {index} {
     set changed {}
     foreach inst [$block getInsts] {
         if {![dict exists $before [$inst getName]]
-            || [lindex [dict get $before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
+            || [lindex [dict get $before [$inst getName]] 0] ne [[$inst getMaster] getName]
+            || [lindex [dict get $before [$inst getName]] 1] ne [$inst getLocation]} {
             lappend changed $inst
         }
     }
@@ -929,7 +949,8 @@ proc ::eco::round {index} {
     set locked [lmap name $locked {expr {[set inst [$block findInst $name]] ne "NULL" ? $inst : [continue]}}]
     foreach inst $locked {
         if {[dict exists $before [$inst getName]]
-            && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+            && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]
+            && [lindex [dict get $before [$inst getName]] 1] eq [$inst getLocation]} {
             $inst setPlacementStatus LOCKED
         }
     }
@@ -964,6 +985,8 @@ proc ::eco::round {index} {
 
 ::eco::tighten_slew
 ::eco::port_net_names
+# the routed database as the ECO found it, to restart from
+write_db $::eco::stem.round0.odb
 ::eco::extract
 lassign [::eco::worst] setup hold slews caps
 utl::info FLW 930 "eco: routed worst setup $setup ns, hold $hold ns, $slews slew and $caps capacitance violations"

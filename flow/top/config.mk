@@ -53,13 +53,13 @@ export SCAN_CHAINS = 2
 
 # placement
 export PLACE_DENSITY = 0.45
-# Repair sizes drivers against limits tightened by these margins. With none,
-# top-11 ended with 1,261 slew misses at ss, 891 of them on antenna diodes
-# that routing hung on nets which repair had left just inside the limit.
-# A slew margin of 50% stopped repair_design after placement with a
-# segmentation fault, twice at the same point (run top-14); 45% ran.
-export SLEW_MARGIN = 45
-export CAP_MARGIN = 20
+# Repair after placement works to the limits without a margin. With a 45%
+# slew and 20% capacitance margin, the first full run of the current flow
+# (top-19) added 700 cells, reached global routing at -0.570
+# ns and the routed database at -1.064 ns with hold at -0.122 ns; the same
+# flow without them (top-20) gave +0.035 ns and -0.294 ns, hold -0.012
+# ns. The slew misses that antenna diodes add after routing (1,208 in top-20)
+# are the ECO stage's, which sizes drivers from the extracted loads.
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(COMMON_FLOW)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/supply.tcl
