@@ -90,12 +90,28 @@ top-18   top     top-16 with one     ab7b5dc        +0.164    0          +0.023 
                  pending list);
                  repeated: SIGNOFF
                  PASS
+top-19   top     ECO round 1;        ab7b5dc        -1.064    not read   -0.122      44 (first  not run     4,706,769
+                 router crashed                     (routed,             (routed,    pass)
+                 (signal 11)                        ECO                  ECO
+                                                    extr.)               extract.)
+top-20   top     ECO round 1;        ab7b5dc        -0.294    not read   -0.012      36 (first  not run     4,706,769
+                 router crashed                     (routed,             (routed,    pass)
+                 (signal 11)                        ECO                  ECO
+                                                    extr.)               extract.)
+top-21   top     top-20's global     ab7b5dc        -0.385    not read   +0.034      36 (first  not read    4,706,769
+                 route, ECO of                      (ECO                 (ECO        pass)
+                 44c8dcf (3                         extr.)               extract.)
+                 rounds)
+top-22   top     make signoff at     ab7b5dc        +0.035    0          +0.050      36 (first  not read    4,706,769
+                 44c8dcf; global                    (global              (global     pass)
+                 route equal to                     route)               route)
+                 top-20's
 =======  ======  ==================  =============  ========  =========  ==========  =========  ==========  ==============
 
 (*) lane-1 ran on the lane RTL as it stood just before that commit; lane-2
 on the committed RTL.
 
-Records: lane-1 to lane-5 in lane.rst, top-1 to top-18 in top.rst. Pictures:
+Records: lane-1 to lane-5 in lane.rst, top-1 to top-22 in top.rst. Pictures:
 lane_place.png (lane-3, placed), lane_final.png (lane-4, routed metals),
 top_place.png (top-10, placed), top_congestion.png (top-5, gcells that
 overflowed in global routing, in red), top9_congestion.png and
