@@ -117,4 +117,6 @@ top_place.png (top-10, placed), top_congestion.png (top-5, gcells that
 overflowed in global routing, in red), top9_congestion.png and
 top10_congestion.png (the same for top-9 and top-10) top_final.png
 (top-5, routed metals) top11_final.png (top-11, routed metals, from the
-flow's final report) top13_final.png (top-13, the same), top15_final.png (top-15, the same) and top18_final.png (top-18, the same).
+flow's final report) top13_final.png (top-13, the same), top15_final.png (top-15, the same), top18_final.png (top-18, the same) and
+top21_worst_path.png (top-21, the worst path after the ECO, from the
+flow's final report).
