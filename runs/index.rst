@@ -98,10 +98,14 @@ top-20   top     ECO round 1;        ab7b5dc        -0.294    not read   -0.012 
                  router crashed                     (routed,             (routed,    pass)
                  (signal 11)                        ECO                  ECO
                                                     extr.)               extract.)
-top-21   top     top-20's global     ab7b5dc        -0.385    not read   +0.034      36 (first  not read    4,706,769
-                 route, ECO of                      (ECO                 (ECO        pass)
-                 44c8dcf (3                         extr.)               extract.)
-                 rounds)
+top-21   top     top-20's global     ab7b5dc        -0.269    -1.573     +0.034      36 (first  not run     4,706,769
+                 route, ECO of                                                       pass)
+                 44c8dcf (3
+                 rounds), GDS;
+                 sign-off on the
+                 timing classes
+                 only, SIGNOFF
+                 FAIL
 top-22   top     make signoff at     ab7b5dc        +0.035    0          +0.050      36 (first  not read    4,706,769
                  44c8dcf; global                    (global              (global     pass)
                  route equal to                     route)               route)
