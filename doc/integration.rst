@@ -212,27 +212,29 @@ Scan
 
 All registers are on ten scan chains. ``scan_in[2n+1:2n]`` and
 ``scan_out[2n+1:2n]`` carry the two chains of lane n. Each goes on after the
-lane's own flops through 212 of the top's flops, which lie along the way from
+lane's own flops through 246 of the top's flops, which lie along the way from
 the lane's pin to the chain's ``scan_out`` port, and ``scan_in[9:8]`` and ``scan_out[9:8]``
 carry the two chains of the top's own logic.
 
 =====  ========================  ======  ==========================
 chain  owner                     flops   of which in the lane
 =====  ========================  ======  ==========================
-0      u_lane0                   1575    1363
-1      u_lane0                   1576    1364
-2      u_lane1                   1575    1363
-3      u_lane1                   1576    1364
-4      u_lane2                   1575    1363
-5      u_lane2                   1576    1364
-6      u_lane3                   1575    1363
-7      u_lane3                   1576    1364
-8      top                       1573
-9      top                       1572
+0      u_lane0                   1609    1363
+1      u_lane0                   1610    1364
+2      u_lane1                   1609    1363
+3      u_lane1                   1610    1364
+4      u_lane2                   1609    1363
+5      u_lane2                   1610    1364
+6      u_lane3                   1609    1363
+7      u_lane3                   1610    1364
+8      top                       1604
+9      top                       1603
 =====  ========================  ======  ==========================
 
-The 15,749 flops were shifted through all ten chains by the scan simulation
-on the routed netlist of top-5 (SCAN PASS), and the lane's two chains on the
+The lengths are those of the current stitching (plan check on the
+placement of top-19, 16,083 flops in all). The scan simulation has not
+been run on that netlist; on the routed netlist of top-5 it shifted the
+15,749 flops of that time through all ten chains (SCAN PASS), and the lane's two chains on the
 routed netlist of lane-4.
 
 1. Hold ``rst_n`` high for the whole test, because the reset synchroniser's
