@@ -231,11 +231,10 @@ chain  owner                     flops   of which in the lane
 9      top                       1603
 =====  ========================  ======  ==========================
 
-The lengths are those of the current stitching (plan check on the
-placement of top-19, 16,083 flops in all). The scan simulation has not
-been run on that netlist; on the routed netlist of top-5 it shifted the
-15,749 flops of that time through all ten chains (SCAN PASS), and the lane's two chains on the
-routed netlist of lane-4.
+The lengths are those of the current stitching. The scan simulation
+shifted all 16,083 flops through the ten chains on the final netlist of
+run top-21 with the lane's final netlist (SCAN PASS), and the lane's two
+chains on the routed netlist of lane-4.
 
 1. Hold ``rst_n`` high for the whole test, because the reset synchroniser's
    flops are in a chain and reset asynchronously.
