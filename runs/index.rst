@@ -106,10 +106,11 @@ top-21   top     top-20's global     ab7b5dc        -0.269    -1.573     +0.034 
                  timing classes
                  only, SIGNOFF
                  FAIL
-top-22   top     make signoff at     ab7b5dc        +0.035    0          +0.050      36 (first  not read    4,706,769
-                 44c8dcf; global                    (global              (global     pass)
-                 route equal to                     route)               route)
-                 top-20's
+top-22   top     make signoff at     ab7b5dc        -0.294    not read   -0.012      36 (first  not run     4,706,769
+                 44c8dcf; equal to                  (routed,             (routed,    pass)
+                 top-21 through                     ECO                  ECO
+                 ECO round 1;                       extr.)               extract.)
+                 stopped there
 =======  ======  ==================  =============  ========  =========  ==========  =========  ==========  ==============
 
 (*) lane-1 ran on the lane RTL as it stood just before that commit; lane-2
