@@ -686,6 +686,12 @@ south              ``scan_en``, ``scan_in``, ``scan_out``    21
 =================  ========================================  ====
 
 The scan pins lie on the south edge outside the keep-out and its halo.
+The west pins lie level with the horizontal arm between ``u_bank0`` and
+``u_bank2``, so that the command nets run straight east into the cross. In
+run top-21 they were free along the whole edge between the lanes, the pin
+placer put them within 40 um of ``u_lane0``'s corner, and the command path
+from ``cmd_data[15]`` took a detour north beside ``u_lane0`` that failed
+setup by 0.269 ns.
 
 Power
 -----

@@ -104,4 +104,8 @@ export ECO_HOLD_MARGIN = 0.03
 # drivers that detailed routing refused the guides after antenna repair
 # (DRT-0352), while at no margin every round routed (top-16, top-18).
 export ECO_SLEW_MARGIN = 0.01
+# Up to five rounds; the stage stops at the first clean one. In top-21 the
+# third round still left 13 slew pins, worst at the input of a buffer that
+# the stage had added, which only a further round can size.
+export ECO_ROUNDS = 5
 export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre

@@ -21,10 +21,19 @@ foreach stream {0 3 2 1} {
     incr slot
 }
 
-# commands, clock and reset: west edge between u_lane0 and u_lane3
+# commands, clock and reset: west edge, level with the horizontal arm between
+# u_bank0 and u_bank2, so that their nets run straight east into the cross.
+# Left free between u_lane0 and u_lane3, the pin placer put them all within
+# 40 um below u_lane0's corner (run top-21), and cmd_data[15]'s route went
+# north by the channel beside u_lane0 to the die edge and back, since the
+# corner where that channel meets the strip above u_bank0 is full.
 set west_y0 [expr {$core_y0 + $lane_height}]
 set west_y1 [expr {$core_y1 - $lane_height}]
-set_io_pin_constraint -region [edge_range left $west_y0 $west_y1] \
+set banks [plan::placements]
+lassign [plan::master_size $plan::bank_master] bank_width bank_height
+set arm_y0 [expr {[lindex [dict get $banks u_bank2] 1] + $bank_height}]
+set arm_y1 [lindex [dict get $banks u_bank0] 1]
+set_io_pin_constraint -region [edge_range left $arm_y0 $arm_y1] \
     -pin_names [get_ports {cmd_* clk rst_n}]
 
 # histograms: east edge between u_lane1 and u_lane2
