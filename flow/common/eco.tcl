@@ -503,9 +503,20 @@ proc ::eco::split_nets {instances pins} {
             set cx [expr {$cx / [llength $moved]}]
             set cy [expr {$cy / [llength $moved]}]
         } else {
+            # A block's output pin cannot be sized, so its buffer goes beside
+            # the pin and takes the whole wire. Placed at the nearest load,
+            # as before, it left the wire on the pin: in top-21, 0.22 pF
+            # from u_lane3's scan_out[1] to a buffer 780 um away, 0.93 ns of
+            # slew. make_room moves it from the block's edge to a free row.
             set moved $loads
-            set cx $dx
-            set cy $dy
+            if {[llength $moved] > 0} {
+                set buffer [split_net $net $output [lmap load $moved {lindex $load 1}] $count]
+                $buffer setLocation [expr {int($dx)}] [expr {int($dy)}]
+                $buffer setPlacementStatus PLACED
+                utl::info FLW 937 "eco: [$net getName] split, all [llength $moved] loads behind [$buffer getName] ([[$buffer getMaster] getName]) at its driver"
+                incr count
+            }
+            continue
         }
         set site ""
         set best 1e18
@@ -822,10 +833,24 @@ proc ::eco::occupy {occupancy inst} {
     dict lappend occ [$box yMin] [list [$box xMin] [$box xMax]]
 }
 
-proc ::eco::overlaps {occupancy inst} {
+proc ::eco::overlaps {occupancy inst {rows {}}} {
     set box [$inst getBBox]
     if {![dict exists $occupancy [$box yMin]]} {
         return 1
+    }
+    # a cell that stands on no row, such as over a block, needs a gap too
+    if {[llength $rows] > 0} {
+        set on_row 0
+        foreach row $rows {
+            lassign $row ry rx0 rx1
+            if {$ry == [$box yMin] && $rx0 <= [$box xMin] && [$box xMax] <= $rx1} {
+                set on_row 1
+                break
+            }
+        }
+        if {!$on_row} {
+            return 1
+        }
     }
     foreach span [dict get $occupancy [$box yMin]] {
         if {[lindex $span 0] < [$box xMax] && [lindex $span 1] > [$box xMin]} {
@@ -882,7 +907,7 @@ proc ::eco::make_room {changed} {
     }
     set moved 0
     foreach inst $changed {
-        if {[overlaps $occupancy $inst]} {
+        if {[overlaps $occupancy $inst $rows]} {
             set box [$inst getBBox]
             set spot [find_gap $rows $occupancy [$box xMin] [$box yMin] [[$inst getMaster] getWidth]]
             if {$spot eq ""} {
