@@ -233,3 +233,12 @@ repairs to (``HOLD_SLACK_MARGIN``). Flat timing at the top reads hold inside
 a block a few ps worse, so it is watched there. The project's own checks on
 this lane passed (``tests/scan/run.sh lane``: 2727 flops on 2 chains, SCAN
 PASS; ``tests/layout/run.sh lane``: LAYOUT PASS).
+
+lane-5, repeated on this machine
+--------------------------------
+
+The lane was rebuilt from the committed files on a new machine (26 minutes
+to its views at 8 threads) and its sign-off run repeated:
+``SIGNOFF PASS dtof_lane: 29 passed``, with the record passing, so every
+main figure lies within 2% of lane-5's (setup +0.137 ns, hold +0.005 ns,
+power 15.74 mW, wire length 583 mm).
