@@ -457,9 +457,17 @@ proc ::eco::split_nets {instances pins} {
     foreach name $instances {
         set inst [$block findInst $name]
         if {$inst eq "NULL"} continue
+        # A gate or register at its largest size gets a buffer beside it
+        # that takes all its loads. Splitting off the far half of the loads
+        # leaves the wire to them on the driver: in the first clean run of
+        # this stage, grant_pixel[6] (a nand4_4, both loads 320 um away)
+        # got a new buffer at its far load in every round and stayed at
+        # 0.81 ns. A buffer that is itself at its largest size has its far
+        # half split off, so that a large net spreads over more buffers.
+        set mode [expr {[string match *buf_* [[$inst getMaster] getName]] ? "far" : "all"}]
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend outputs [list far $iterm]
+                lappend outputs [list $mode $iterm]
             }
         }
     }
@@ -503,11 +511,12 @@ proc ::eco::split_nets {instances pins} {
             set cx [expr {$cx / [llength $moved]}]
             set cy [expr {$cy / [llength $moved]}]
         } else {
-            # A block's output pin cannot be sized, so its buffer goes beside
-            # the pin and takes the whole wire. Placed at the nearest load,
-            # as before, it left the wire on the pin: in top-21, 0.22 pF
-            # from u_lane3's scan_out[1] to a buffer 780 um away, 0.93 ns of
-            # slew. make_room moves it from the block's edge to a free row.
+            # A block's output pin cannot be sized, and a gate here is at its
+            # largest, so the buffer goes beside the pin and takes the whole
+            # wire. Placed at the nearest load, as before, it left the wire
+            # on the pin: in top-21, 0.22 pF from u_lane3's scan_out[1] to a
+            # buffer 780 um away, 0.93 ns of slew. make_room moves it from
+            # the block's edge or the driver to a free row.
             set moved $loads
             if {[llength $moved] > 0} {
                 set buffer [split_net $net $output [lmap load $moved {lindex $load 1}] $count]
