@@ -13,6 +13,8 @@
 # ECO_HOLD_TRIGGER    a round runs while hold slack is below this (default 0)
 # ECO_SLEW_MARGIN     share under the SDC's slew limit that repair aims at
 #                     (default 0.03; the top sets 0.01)
+# ECO_PORT_SKEW       a port register's clock may stand this far from the
+#                     port registers' mean arrival in ns (default 0, not checked)
 #
 # Hooks are sourced inside a procedure: state shared with the procedures
 # below lives in the eco namespace.
@@ -27,6 +29,7 @@ namespace eval ::eco {
     variable setup_trigger [expr {[info exists ::env(ECO_SETUP_TRIGGER)] ? $::env(ECO_SETUP_TRIGGER) : 0.0}]
     variable hold_trigger [expr {[info exists ::env(ECO_HOLD_TRIGGER)] ? $::env(ECO_HOLD_TRIGGER) : 0.0}]
     variable slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0.03}]
+    variable port_skew [expr {[info exists ::env(ECO_PORT_SKEW)] ? $::env(ECO_PORT_SKEW) : 0.0}]
 }
 
 # The detailed routing stage does not apply the platform's list of cells
@@ -153,7 +156,8 @@ proc ::eco::trim_hold_cells {} {
         set pin [get_pins -quiet $endpoint]
         set iterm [$block findITerm $endpoint]
         if {$pin eq "" || $iterm eq "NULL"} continue
-        set room [expr {[get_property $pin slack_min] * 1e9 - $hold_margin}]
+        # get_property gives the SDC's time unit, ns
+        set room [expr {[get_property $pin slack_min] - $hold_margin}]
         set cells {}
         for {set step 0} {$step < 32} {incr step} {
             set net [$iterm getNet]
@@ -170,7 +174,7 @@ proc ::eco::trim_hold_cells {} {
             if {[string match *dlygate* $master]} {
                 set out [get_pins [$inst getName]/[[$driver getMTerm] getName]]
                 set in [get_pins [$inst getName]/[[[lindex $inputs 0] getMTerm] getName]]
-                set fast [expr {([get_property $out arrival_min_rise] - [get_property $in arrival_min_rise]) * 1e9}]
+                set fast [expr {[get_property $out arrival_min_rise] - [get_property $in arrival_min_rise]}]
                 lappend cells [list $fast [$inst getName]]
             } elseif {![string match *buf* $master]} {
                 break
@@ -933,6 +937,131 @@ proc ::eco::make_room {changed} {
     utl::info FLW 942 "eco: $moved of [llength $changed] new or resized cells moved to free gaps before legalisation"
 }
 
+# Port registers off the mean arrival
+# The port budgets count from the mean clock arrival at the registers behind
+# the functional ports. In top-24, seven head registers of one event slice
+# sat on a leaf 0.3 ns later than their neighbours' and 0.72 ns after the
+# mean. Each such register moves to the nearest leaf buffer whose output
+# arrives near the mean.
+proc ::eco::port_registers {} {
+    set skipped {clk rst_n scan_en}
+    set inputs {}
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {$name in $skipped || [string match scan_in* $name]} continue
+        lappend inputs $port
+    }
+    set outputs {}
+    foreach port [all_outputs] {
+        if {[string match scan_out* [get_full_name $port]]} continue
+        lappend outputs $port
+    }
+    set block [ord::get_db_block]
+    set registers [dict create]
+    set cells [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+        [get_fanin -to $outputs -startpoints_only -only_cells -flat]]
+    foreach cell $cells {
+        set name [get_full_name $cell]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
+        }
+        if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE" || ![[$inst getMaster] isSequential]} continue
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+        dict set registers [$inst getName] $inst
+    }
+    return [dict values $registers]
+}
+
+# in the SDC's time unit, ns
+proc ::eco::pin_arrival {inst pin_name} {
+    return [get_property [get_pins "[$inst getName]/$pin_name"] arrival_max_rise]
+}
+
+# returns the number of port registers that still stand off the mean
+proc ::eco::port_skew_repair {apply} {
+    variable port_skew
+    if {$port_skew <= 0} {
+        return 0
+    }
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set registers [port_registers]
+    if {[llength $registers] == 0} {
+        return 0
+    }
+    set arrivals [dict create]
+    set total 0.0
+    foreach inst $registers {
+        set arrival [pin_arrival $inst CLK]
+        dict set arrivals [$inst getName] $arrival
+        set total [expr {$total + $arrival}]
+    }
+    set mean [expr {$total / [llength $registers]}]
+    set off {}
+    foreach inst $registers {
+        if {abs([dict get $arrivals [$inst getName]] - $mean) > $port_skew} {
+            lappend off $inst
+        }
+    }
+    utl::info FLW 950 [format "eco: %d port registers, mean clock arrival %.3f ns, %d more than %.2f ns off it" \
+        [llength $registers] $mean [llength $off] $port_skew]
+    if {!$apply || [llength $off] == 0} {
+        return [llength $off]
+    }
+
+    # leaf buffers drive registers alone
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver NULL
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {![[[$iterm getInst] getMaster] isSequential]} {
+                set leaf 0
+            }
+        }
+        if {!$leaf || $driver eq "NULL"} continue
+        set master [[[$driver getInst] getMaster] getName]
+        if {![string match sky130_fd_sc_hd__clkbuf_* $master] && ![string match sky130_fd_sc_hd__buf_* $master]} continue
+        set arrival [pin_arrival [$driver getInst] [[$driver getMTerm] getName]]
+        lappend leaves [list $net [::rehang::center [$driver getInst]] $arrival]
+    }
+    set moved 0
+    foreach inst $off {
+        lassign [::rehang::center $inst] x y
+        set clock [$inst findITerm CLK]
+        set best NULL
+        set best_distance 1e18
+        foreach entry $leaves {
+            lassign $entry net center arrival
+            if {$net eq [$clock getNet]} continue
+            # the leaf's own wire adds a little, so aim inside the window
+            if {abs($arrival - $mean) > $port_skew - 0.1} continue
+            lassign $center lx ly
+            set distance [expr {(abs($lx - $x) + abs($ly - $y)) / double($dbu)}]
+            if {$distance < $best_distance && $distance <= 300} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        if {$best eq "NULL"} {
+            utl::warn FLW 951 "eco: no leaf near the mean arrival within 300 um of [$inst getName]"
+            continue
+        }
+        set from [[$clock getNet] getName]
+        $clock disconnect
+        $clock connect $best
+        utl::info FLW 952 [format "eco: port register %s (%.3f ns) from %s to %s, %.0f um away" \
+            [$inst getName] [dict get $arrivals [$inst getName]] $from [$best getName] $best_distance]
+        incr moved
+    }
+    return [expr {[llength $off] - $moved}]
+}
+
 proc ::eco::round {index} {
     variable setup_margin
     variable hold_margin
@@ -954,6 +1083,7 @@ proc ::eco::round {index} {
     # some nets beyond the slew limit: their drivers are upsized from the
     # extracted loads, and a net whose driver is at its largest is split.
     ::rehang::registers 150
+    port_skew_repair 1
     lassign [size_drivers] stuck undriven
     split_nets [repeat_nets $stuck] $undriven
     port_net_names
@@ -1027,7 +1157,9 @@ utl::info FLW 930 "eco: routed worst setup $setup ns, hold $hold ns, $slews slew
 # a database that already holds an idle tree buffer gets a round for it
 set idle [llength [::eco::idle_tree_buffers]]
 for {set index 1} {$index <= max($::eco::rounds, $idle ? 1 : 0)} {incr index} {
-    if {$setup >= $::eco::setup_trigger && $hold >= $::eco::hold_trigger && $slews == 0 && $caps == 0 && !$idle} {
+    set skewed [::eco::port_skew_repair 0]
+    if {$setup >= $::eco::setup_trigger && $hold >= $::eco::hold_trigger && $slews == 0 && $caps == 0 && !$idle
+        && $skewed == 0} {
         break
     }
     set idle 0

@@ -108,4 +108,8 @@ export ECO_SLEW_MARGIN = 0.01
 # third round still left 13 slew pins, worst at the input of a buffer that
 # the stage had added, which only a further round can size.
 export ECO_ROUNDS = 5
+# The port registers' clocks are held within 0.4 ns of their mean arrival,
+# 0.1 ns inside the limit of port skew. In top-24 seven registers of one
+# event slice stood 0.72 ns after it at sign-off, behind one late leaf.
+export ECO_PORT_SKEW = 0.4
 export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
