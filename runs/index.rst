@@ -111,12 +111,25 @@ top-22   top     make signoff at     ab7b5dc        -0.294    not read   -0.012 
                  top-21 through                     ECO                  ECO
                  ECO round 1;                       extr.)               extract.)
                  stopped there
+top-23   top     make signoff at     ab7b5dc        +0.122    not read   +0.037      53 (first  not run     4,706,769
+                 d7497c1; ECO                       (ECO                 (ECO        pass)
+                 round 4 left 3                     extr.)               extr.)
+                 slew pins;
+                 stopped
+top-24   top     make signoff at     ab7b5dc        +0.116    0          +0.030      53 (first  clean       4,706,769
+                 e16cf82, GDS,                                                       pass)
+                 SIGNOFF FAIL
+                 (clocks, record)
+top-25   top     top-24 + one ECO    ab7b5dc        +0.109    0          +0.032      53 (first  clean       4,706,769
+                 round of 4680a7c,                                                   pass)
+                 SIGNOFF FAIL
+                 (record)
 =======  ======  ==================  =============  ========  =========  ==========  =========  ==========  ==============
 
 (*) lane-1 ran on the lane RTL as it stood just before that commit; lane-2
 on the committed RTL.
 
-Records: lane-1 to lane-5 in lane.rst, top-1 to top-22 in top.rst. Pictures:
+Records: lane-1 to lane-5 in lane.rst, top-1 to top-25 in top.rst. Pictures:
 lane_place.png (lane-3, placed), lane_final.png (lane-4, routed metals),
 top_place.png (top-10, placed), top_congestion.png (top-5, gcells that
 overflowed in global routing, in red), top9_congestion.png and
@@ -124,4 +137,5 @@ top10_congestion.png (the same for top-9 and top-10) top_final.png
 (top-5, routed metals) top11_final.png (top-11, routed metals, from the
 flow's final report) top13_final.png (top-13, the same), top15_final.png (top-15, the same), top18_final.png (top-18, the same) and
 top21_worst_path.png (top-21, the worst path after the ECO, from the
+flow's final report) and top24_final.png (top-24, routed metals, from the
 flow's final report).
