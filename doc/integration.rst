@@ -10,25 +10,38 @@ of its south edge. Word formats, registers and protocols are given in the
 Interface, and the derivation of sizes, floorplan and budgets in the
 Specification.
 
-The block is not signed off. The lane is signed off in run lane-5. The top's
-figures below come from run top-5, whose layout reached GDS with 19,007
-detailed routing violations left and fails its sign-off run. The final top
-run has not been made, so every figure marked top-5 is provisional and will
-be replaced by that run's figures. The figures that only the final top run
-can give are left open in the table below.
+The block is not signed off. The lane is signed off in run lane-5, whose
+sign-off was repeated in the release build with the same figures. The top's
+figures below come from run top-24 (``make signoff`` at commit e16cf82). Its
+layout is clean, but its sign-off ends with the verdict FAIL on two checks,
+``clocks`` and ``record``.
 
 ==================  ==================  =======================================
 figure              ``dtof_lane``       ``dtof_top``
 ==================  ==================  =======================================
-sign-off verdict    PASS (lane-5)       open, final top run not made
-                                        (top-5: FAIL)
-DRC                 clean (lane-5)      open, final top run not made
-                                        (top-5: 3,516 violations)
-LVS                 clean (lane-5)      open, final top run not made
-                                        (top-5: 216 shorts)
-antennas            clean (lane-5)      open, final top run not made
-                                        (top-5: 886 nets, no repair run)
+sign-off verdict    PASS (lane-5)       FAIL (top-24), failed checks ``clocks``
+                                        and ``record``
+DRC                 clean (lane-5)      clean (top-24)
+LVS                 clean (lane-5)      clean (top-24)
+antennas            clean (lane-5)      clean (top-24)
+port skew, ss       0.140 ns (lane-5),  0.722 ns (top-24), limit 0.5 ns
+                    limit 0.3 ns
+own checks          scan and layout     flat timing FAIL, scan, latency,
+                    pass (lane-5)       four-state and layout pass (top-24)
 ==================  ==================  =======================================
+
+The ``clocks`` check fails on the skew of the port registers in func at ss.
+Seven of the 306 port registers are clocked more than 0.5 ns away from the
+mean arrival, the worst being ``g_stream[2].u_slice/head[5]`` at 5.10 ns
+against a mean of 4.37 ns. The same skew passes at tt (0.40 ns) and ff
+(0.25 ns), and in shift, whose limit is 1.5 ns. The ``record`` check fails
+because two figures of top-24 lie more than 2% below those recorded in
+``runs/signoff.csv``: the cell area (345,272 um2 against 352,777 um2) and
+the wire length (2,310,719 um against 2,384,720 um). Of the project's own
+checks, flat timing fails on hold at ff (see Timing).
+
+The top's DRC and LVS take the lanes and the SRAMs as black boxes. The lane
+is checked inside in its own sign-off, and the SRAMs are the PDK's.
 
 Outline and layers
 ------------------
@@ -70,8 +83,11 @@ ports                                         edge    direction  neighbour
 ``scan_out``                                  south   out        scan controller
 ============================================  ======  =========  ==================================
 
-The scan pins lie on the south edge on both sides of the keep-out and its
-halo, and no pin lies on the keep-out.
+The west pins lie level with the horizontal arm of the channel between
+``u_bank0`` and ``u_bank2``, with ``clk`` at y = 881.6 um, the command pins
+from 883 to 906 um and ``rst_n`` at 711.6 um. The scan pins lie on the south
+edge on both sides of the keep-out and its halo, and no pin lies on the
+keep-out.
 
 Power
 -----
@@ -93,7 +109,7 @@ chip's own drop to the block's pins comes in addition.
 level           share      VDD                        VSS                        run
 ==============  =========  =========================  =========================  ========
 ``dtof_lane``   1.0%       0.0085% (0.15 mV)          0.0078% (0.14 mV)          lane-5
-``dtof_top``    2.0%       0.30% (5.44 mV)            0.29% (5.22 mV)            top-5
+``dtof_top``    2.0%       0.31% (5.62 mV)            0.30% (5.37 mV)            top-24
 ==============  =========  =========================  =========================  ========
 
 The power comes from the testbench's workload run on the routed netlist at
@@ -102,19 +118,19 @@ the typical corner (tt_025C_1v80), with clk at 12.0 ns.
 ==================================  ==========  ========  =====================================
 item                                power       run       basis
 ==================================  ==========  ========  =====================================
-``dtof_lane``, one placement        15.28 mW    lane-4    extracted layout, signed off
-``dtof_top``, whole block           136.5 mW    top-5     estimate
-four lanes within the top           61.1 mW     lane-4    15.28 mW each from the lane's run
-SRAMs within the top                31.5 mW     top-5     estimate, typical Liberty only
-top's own cells, clock included     43.9 mW     top-5     extracted layout, not final
+``dtof_lane``, one placement        15.74 mW    lane-5    extracted layout, signed off
+``dtof_top``, whole block           140.06 mW   top-24    estimate
+four lanes within the top           62.96 mW    lane-5    15.74 mW each from the lane's run
+SRAMs within the top                31.50 mW    top-24    estimate, typical Liberty only
+top's own cells, clock included     45.60 mW    top-24    extracted layout
 ==================================  ==========  ========  =====================================
 
-The rows above belong together, because top-5 was built with the lane-4
-views. The lane of run lane-5 draws 15.74 mW in the same workload.
-
-The top's IR analysis counts 3 mW for each histogram bank and 2 mW for the
-skew map (Specification, section Power), so the top's drop is an estimate
-too.
+The top's sign-off counts each lane with the power of the lane's own run,
+and top-24 was built with the lane-5 views. The SRAM row holds the 17.50 mW
+that the SRAMs' typical Liberty gives in the workload, and the 3 mW for each
+histogram bank and 2 mW for the skew map (Specification, section Power) that
+sign-off adds to them. The top's IR analysis counts the same SRAM power, so
+the top's drop is an estimate too.
 
 PLL keep-out
 ------------
@@ -130,7 +146,7 @@ keep-out and halo    981.70 to 1522.54                 0 to 254.94
 ===================  ================================  ========================
 
 The block has no cells, no signal routing and no power grid in the keep-out
-and its halo. The layout check of top-5 found no instance, no signal shape and
+and its halo. The layout check of top-24 found no instance, no signal shape and
 no supply shape there. The PLL is placed in the keep-out by chip integration,
 and its nets must enter from the south edge of the die, because the block
 routes none of its signals across the keep-out. The routing blockages that
@@ -157,24 +173,23 @@ figures below are the mean arrivals of sign-off, with
 level          ss_100C_1v60          ff_n40C_1v95          tt_025C_1v80          run
 =============  ====================  ====================  ====================  ========
 ``dtof_lane``  2.77 ns               1.02 ns               1.53 ns               lane-5
-``dtof_top``   6.72 ns               2.30 ns               3.63 ns               top-5
+``dtof_top``   4.37 ns               1.62 ns               2.45 ns               top-24
 =============  ====================  ====================  ====================  ========
 
-In flat timing of top-5 with both levels extracted, the late arrival at the
-top's registers spans 6.68 to 7.91 ns at ss (mean 7.05 ns) and 2.28 to
-2.71 ns at ff (mean 2.42 ns), and the lanes' registers lie within that range,
-so the lanes are balanced against the top's tree.
+In flat timing of top-24 with both levels extracted, the late arrival at the
+top's registers spans 3.86 to 5.34 ns at ss (mean 4.58 ns) and 1.42 to
+1.96 ns at ff (mean 1.70 ns). The lanes' registers are clocked at 5.08 to
+5.74 ns at ss and 1.91 to 2.13 ns at ff, so each lane's mean lies 0.66 to
+1.02 ns after the top's mean at ss and 0.26 to 0.40 ns after it at ff, with
+``u_lane1`` the latest.
 
-Note that the ``clk`` net from the pin to the first buffers of the tree
-carries 0.385 pF in top-5, because those buffers stand 434 um and 1251 um from
-the pin. With ``sky130_fd_sc_hd__buf_2`` as its driver, the pin alone takes
-2.13 ns and reaches a slew of 2.90 ns at ss. The chip must drive ``clk`` with
-a strong clock buffer next to the pin, and its insertion delay will then be
-smaller than the table states. The top's timing models (``dtof_top_slow.lib``
-and ``dtof_top_fast.lib``) are written without any driving cell, so their
-clock tree path is the block's own. Its range is 1.55 to 4.76 ns at ss and
-1.34 to 1.74 ns at ff in top-5. The final top run will replace these
-figures.
+The ``clk`` pin drives a single ``sky130_fd_sc_hd__clkbuf_16`` placed beside
+it (``clk_root_buffer``), which carries the wire to the roots of the tree. In
+top-24 the pin's own net carries 9.3 fF, and with ``sky130_fd_sc_hd__buf_2``
+as its driver the pin takes 0.07 ns at ss (sign-off setup report at ss). The
+top's timing models (``dtof_top_slow.lib`` and ``dtof_top_fast.lib``) are
+written without any driving cell, so their clock tree path is the block's
+own.
 
 Reset
 -----
@@ -231,10 +246,10 @@ chain  owner                     flops   of which in the lane
 9      top                       1603
 =====  ========================  ======  ==========================
 
-The lengths are those of the current stitching. The scan simulation
-shifted all 16,083 flops through the ten chains on the final netlist of
-run top-21 with the lane's final netlist (SCAN PASS), and the lane's two
-chains on the routed netlist of lane-4.
+The scan simulation shifted all 16,083 flops through the ten chains on the
+final netlist of run top-24 with the lane's final netlist, and the lane's
+2,727 flops through its two chains on the final netlist of lane-5, both
+without a mismatch (SCAN PASS).
 
 1. Hold ``rst_n`` high for the whole test, because the reset synchroniser's
    flops are in a chain and reset asynchronously.
@@ -270,26 +285,28 @@ must meet them as follows.
 Timing
 ------
 
-Flat timing of both levels, with the sign-off SPEF of each, gives the worst
-slacks below in ns (top-5 with lane-4). The lane columns hold the worst path
-through any lane port, over the four placements.
+Flat timing of both levels with extracted parasitics (the top extracted
+again, the lane from its own flow) gives the worst slacks below in ns
+(top-24 with lane-5). The lane columns hold the worst path through any lane
+port, over the four placements.
 
 =====  ======  ======  ======  ================  ===============  =================  ================
 mode   corner  setup   hold    lane input setup  lane input hold  lane output setup  lane output hold
 =====  ======  ======  ======  ================  ===============  =================  ================
-func   ss      -1.356  -0.225  0.337             0.571            1.901              0.392
-func   ff      3.378   -0.121  8.013             0.151            4.298              0.030
-shift  ss      4.700   -0.225  38.337            0.571            25.901             0.392
-shift  ff      9.465   -0.121  46.013            0.151            28.298             0.030
+func   ss      0.121   0.310   2.053             0.344            5.424              1.320
+func   ff      3.677   -0.035  4.507             -0.035           9.608              0.383
+shift  ss      6.886   0.310   26.053            0.344            43.424             1.320
+shift  ff      10.091  -0.035  28.507            -0.035           47.608             0.383
 =====  ======  ======  ======  ================  ===============  =================  ================
 
-The negative slacks of the whole block lie inside the top, and every path
-through a lane port meets its budget. The worst setup path drives a net of
-0.3 pF that the unfinished routing detoured, and the worst hold path is a scan
-path between two flops of the bank 0 pipeline whose clocks arrive 1.5 ns
-apart. The lane alone meets setup by 0.071 ns at ss and hold by 0.062 ns at
-ff (lane-4, sign-off). The block's sign-off timing will be given by the final
-top run, which has not been made.
+Flat timing fails on hold at ff. The worst hold of the whole block
+(-0.035 ns) lies on an input of ``u_lane0``, the inputs of ``u_lane1`` miss
+by 0.030 ns, and the total negative hold slack is -0.657 ns. The inputs of
+``u_lane2`` and ``u_lane3``, the lanes' outputs and every path at ss meet
+their budgets. The block's sign-off, which times the lanes by their timing
+models, meets setup by 0.116 ns at ss and hold by 0.030 ns at ff (top-24).
+The lane alone meets setup by 0.137 ns at ss and hold by 0.005 ns at ff
+(lane-5, sign-off).
 
 The timing models of the top carry ``scan_en`` as a data input, so that one
 model serves both modes. Its setup arc is not a mission path, and the chip
@@ -303,7 +320,8 @@ Hand-off views
 databases of both levels. It first holds every database, GDS and lane view to
 the digest that the last sign-off run of its level recorded, and stops if one
 is missing or differs, because the SPEF and the resolved SDC come from that
-run. ``make signoff`` ends with it.
+run. ``make signoff`` ends with it when both levels and the project's own
+checks pass.
 
 =====================================  ========================================================
 file                                   content
@@ -352,6 +370,6 @@ Known limits
   limit, and delays beyond the tables are extrapolated.
 * The SRAM simulation model drives read data 3 ns after the falling edge, a
   value its authors call arbitrary.
-* The top of run top-5 is not a clean layout. Its GDS holds routing
-  violations and LVS shorts, and its views are for floorplanning and timing
-  trials of the chip only, until the final top run replaces them.
+* Run top-24 is not signed off. Its layout is clean, but sign-off misses the
+  skew limit of the port registers at ss, and flat timing misses hold at ff
+  on the inputs of ``u_lane0`` and ``u_lane1`` by up to 0.035 ns.
