@@ -90,14 +90,19 @@ lane-route: $(LANE_ROUTE_STALE)
 lane-finish: $(LANE_ROUTE_STALE)
 	$(LANE) finish
 
-# one corner a session, so that each view keeps its own clock-to-output
+# One corner a session, so that each view keeps its own clock-to-output.
+# Views and abstract that come out unchanged keep their dates, so that the
+# top does not restart at its floorplan.
 lane-views: lane-finish
 	mkdir -p $(VIEWS)
 	for corner in slow fast typical; do \
 	    VIEW_STAGE=6_final VIEW_CORNER=$$corner VIEW_SDC=$(ROOT)/flow/lane/func.sdc \
-	    VIEW_LIB=$(VIEWS)/dtof_lane_$$corner.lib \
+	    VIEW_LIB=$(VIEWS)/dtof_lane_$$corner.lib.new \
 	        $(LANE) run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	        || exit 1; \
+	    cmp -s $(VIEWS)/dtof_lane_$$corner.lib.new $(VIEWS)/dtof_lane_$$corner.lib \
+	        && rm $(VIEWS)/dtof_lane_$$corner.lib.new \
+	        || mv $(VIEWS)/dtof_lane_$$corner.lib.new $(VIEWS)/dtof_lane_$$corner.lib; \
 	done
 	LEF_STAGE=6_final $(LANE) run RUN_SCRIPT=$(ROOT)/flow/common/lef.tcl RUN_LOG_NAME_STEM=lef_final
 

@@ -16,14 +16,15 @@ foreach layer [$tech getLayers] {
 }
 
 set lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
-write_abstract_lef -bloat_occupied_layers $lef
+write_abstract_lef -bloat_occupied_layers $lef.new
 
 # The abstract carries no antenna data, so the top's repair would see no gate
 # behind an input pin. Each input gets 0.06 um2, as the SRAM inputs do, which
 # is below the gate of any port buffer and so errs towards more diodes.
-set channel [open $lef r]
+set channel [open $lef.new r]
 set lines [split [read $channel] \n]
 close $channel
+file delete $lef.new
 set text {}
 set inputs 0
 foreach line $lines {
@@ -33,9 +34,19 @@ foreach line $lines {
         incr inputs
     }
 }
-set channel [open $lef w]
-puts -nonewline $channel [join $text \n]
-close $channel
+
+# an unchanged abstract keeps its date, so the top does not restart
+set same 0
+if {[file exists $lef]} {
+    set channel [open $lef r]
+    set same [expr {[read $channel] eq [join $text \n]}]
+    close $channel
+}
+if {!$same} {
+    set channel [open $lef w]
+    puts -nonewline $channel [join $text \n]
+    close $channel
+}
 puts "abstract: ANTENNAGATEAREA on $inputs inputs"
 if {$inputs == 0} {
     utl::error FLW 905 "abstract $lef has no input pins"
