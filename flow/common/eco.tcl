@@ -766,6 +766,9 @@ proc ::eco::repeat_nets {instances} {
         # the first repeater on the clock tree is the driver's sibling
         # (tree_parent); those after it follow in a chain
         set current [tree_parent $net]
+        set sibling [expr {$current ne $net}]
+        set all_nodes $load_nodes
+        set stages [dict create]
         for {set i 1} {$i <= $repeaters} {incr i} {
             set at [expr {$far * $i / ($repeaters + 1)}]
             lassign [point_along $tree $far_node $at] point downstream
@@ -813,13 +816,84 @@ proc ::eco::repeat_nets {instances} {
                 $buffer_name [$net getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
                 [expr {$at / double($dbu)}] [expr {$far / double($dbu)}] [llength $moved]]
             set current $new_net
+            if {$i > 1 || !$sibling} {
+                foreach iterm $moved {
+                    dict incr stages $iterm
+                }
+            }
             # loads already moved stay behind this repeater
             set load_nodes [lmap entry $load_nodes {expr {[lindex $entry 0] in $moved ? $entry : [continue]}}]
             incr count
         }
+        incr count [balance_stages $net $tree $all_nodes $stages]
     }
     global_connect
     return $left
+}
+
+# On a trunk of the clock tree, a chain of repeaters adds stages only in
+# front of the loads behind it, and the loads that branch off before it
+# arrive that much earlier. In run top-24 two repeaters on clk_root, whose
+# route to the macro tree's root detoured 2,553 um below the lower left
+# bank, took only that root: the lanes were then clocked 0.26 to 0.40 ns
+# after the registers at ff, and flat timing missed hold by 0.035 ns on
+# paths from the event slices into the lanes. Here every load of a trunk
+# (a clock net that drives no register) that a chain leaves short gets the
+# missing clkbuf_16 stages on its own branch, placed at equal steps along
+# its route, so that each stage also drives a share of the branch's wire,
+# as the chain's repeaters do. Leaf nets keep the chain alone: there the
+# port-skew step moves the port registers that end up late.
+proc ::eco::balance_stages {net tree load_nodes stages} {
+    if {[$net getSigType] ne "CLOCK" || [dict size $stages] == 0} {
+        return 0
+    }
+    set loads {}
+    foreach entry $load_nodes {
+        set iterm [lindex $entry 0]
+        if {![string match *ITerm* $iterm]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[string match *diode* [$master getName]]} continue
+        if {[$master isSequential]} {
+            return 0
+        }
+        lappend loads $entry
+    }
+    set deepest 0
+    foreach entry $loads {
+        set depth [expr {[dict exists $stages [lindex $entry 0]] ? [dict get $stages [lindex $entry 0]] : 0}]
+        set deepest [expr {max($deepest, $depth)}]
+    }
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set added 0
+    foreach entry $loads {
+        lassign $entry iterm node
+        set depth [expr {[dict exists $stages $iterm] ? [dict get $stages $iterm] : 0}]
+        set missing [expr {$deepest - $depth}]
+        if {$missing <= 0} continue
+        set source [$iterm getNet]
+        set length [lindex [dict get $tree $node] 0]
+        for {set k 1} {$k <= $missing} {incr k} {
+            lassign [point_along $tree $node [expr {$length * $k / ($missing + 1)}]] point
+            lassign [fresh_names eco_balance] buffer_name net_name
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] $buffer_name]
+            set new_net [odb::dbNet_create $block $net_name]
+            $new_net setSigType CLOCK
+            [$buffer findITerm A] connect $source
+            [$buffer findITerm X] connect $new_net
+            lassign [free_site {*}$point] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set source $new_net
+            incr added
+        }
+        $iterm disconnect
+        $iterm connect $source
+        utl::info FLW 953 [format "eco: %s on %s gets %d clkbuf_16 stages on its %.0f um branch, level with the %d repeaters of the chain" \
+            [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$net getName] $missing \
+            [expr {$length / double($dbu)}] $deepest]
+    }
+    return $added
 }
 
 # Legalisation
