@@ -124,12 +124,16 @@ top-25   top     top-24 + one ECO    ab7b5dc        +0.109    0          +0.032 
                  round of 4680a7c,                                                   pass)
                  SIGNOFF FAIL
                  (record)
+top-26   top     top-24's routed    ab7b5dc        +0.117    0          +0.022      53 (first  clean       4,706,769
+                 database + ECO of                                                   pass)
+                 c296851, flat
+                 timing passes
 =======  ======  ==================  =============  ========  =========  ==========  =========  ==========  ==============
 
 (*) lane-1 ran on the lane RTL as it stood just before that commit; lane-2
 on the committed RTL.
 
-Records: lane-1 to lane-5 in lane.rst, top-1 to top-25 in top.rst. Pictures:
+Records: lane-1 to lane-5 in lane.rst, top-1 to top-26 in top.rst. Pictures:
 lane_place.png (lane-3, placed), lane_final.png (lane-4, routed metals),
 top_place.png (top-10, placed), top_congestion.png (top-5, gcells that
 overflowed in global routing, in red), top9_congestion.png and
