@@ -341,6 +341,22 @@ falling edge, so the half cycle from the falling edge to the read data register
 depends on the SRAM clock pins being balanced with the top's registers. The
 constraints assume a 50% duty cycle.
 
+At the top, a ``clkbuf_16`` beside the west ``clk`` pin drives two trees.
+The register tree starts in the horizontal arm and ends on leaf buffers near
+the register groups. The macro tree starts at the die's centre and gives
+each lane's ``clk`` pin a leaf buffer of its own, and the tree builder
+balances it against the register tree with the lanes' own insertion delay
+taken from their timing views. The SRAM clock pins are taken off the macro
+tree before the tree is built, and each gets a buffer beside it that is fed
+from the net of the nearest register leaf, so the SRAMs switch with the
+registers that read them. In run top-27, with both trees extracted at ss,
+the top's registers are clocked 4.39 to 5.88 ns after the pin (mean 5.11
+ns), the lanes' registers 5.01 to 5.64 ns, and the SRAM clock pins 4.38 to
+5.80 ns. After routing, the clock's root net runs about 2,550 um to the
+macro tree's root, because it passes below the lower left bank. The ECO
+puts two repeaters on that branch and two matching stages on the branch
+to the register tree, so the two trees stay level.
+
 ``rst_n`` enters only the reset synchroniser. Its path is bounded by a maximum
 delay and has no hold check, because it is asynchronous to ``clk``.
 

@@ -128,12 +128,17 @@ top-26   top     top-24's routed    ab7b5dc        +0.117    0          +0.022  
                  database + ECO of                                                   pass)
                  c296851, flat
                  timing passes
+top-27   top     make signoff at     ab7b5dc        +0.125    0          +0.022      53 (first  clean       4,706,769
+                 c296851 from a                                                      pass)
+                 clean checkout,
+                 30 checks pass,
+                 record renewed
 =======  ======  ==================  =============  ========  =========  ==========  =========  ==========  ==============
 
 (*) lane-1 ran on the lane RTL as it stood just before that commit; lane-2
 on the committed RTL.
 
-Records: lane-1 to lane-5 in lane.rst, top-1 to top-26 in top.rst. Pictures:
+Records: lane-1 to lane-5 in lane.rst, top-1 to top-27 in top.rst. Pictures:
 lane_place.png (lane-3, placed), lane_final.png (lane-4, routed metals),
 top_place.png (top-10, placed), top_congestion.png (top-5, gcells that
 overflowed in global routing, in red), top9_congestion.png and
@@ -141,5 +146,6 @@ top10_congestion.png (the same for top-9 and top-10) top_final.png
 (top-5, routed metals) top11_final.png (top-11, routed metals, from the
 flow's final report) top13_final.png (top-13, the same), top15_final.png (top-15, the same), top18_final.png (top-18, the same) and
 top21_worst_path.png (top-21, the worst path after the ECO, from the
-flow's final report) and top24_final.png (top-24, routed metals, from the
-flow's final report).
+flow's final report) top24_final.png (top-24, routed metals, from the
+flow's final report), top27_final.png and top27_clocks.png (top-27, routed
+metals and clock tree, from the flow's final report).
