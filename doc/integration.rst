@@ -16,7 +16,10 @@ run top-27 (``make signoff`` from a clean checkout of commit c296851). Every
 design check of the top passed in that run, 30 in all, and the verdict was
 FAIL on the record alone. The record was then renewed from top-27, and with
 it ``signoff run --release`` on top-27's build gives the verdict PASS at both
-levels. The project's own checks all passed in the same run.
+levels. The project's own checks all passed in the same run. Run top-28,
+``make signoff`` from a clean checkout of commit ad1455a with the renewed
+record, repeated top-27 byte for byte and ends with the verdict PASS at
+both levels and every own check passing.
 
 ==================  ==================  =======================================
 figure              ``dtof_lane``       ``dtof_top``
@@ -24,7 +27,8 @@ figure              ``dtof_lane``       ``dtof_top``
 sign-off verdict    PASS (lane-5)       PASS, 31 checks, with the record
                                         renewed from top-27 (top-27's build)
 make signoff        PASS (lane-5)       FAIL on ``record`` alone, 30 checks
-                                        pass (top-27)
+                                        pass (top-27), PASS, 31 checks
+                                        (top-28)
 DRC                 clean (lane-5)      clean (top-27)
 LVS                 clean (lane-5)      clean (top-27)
 antennas            clean (lane-5)      clean (top-27)

@@ -133,12 +133,17 @@ top-27   top     make signoff at     ab7b5dc        +0.125    0          +0.022 
                  clean checkout,
                  30 checks pass,
                  record renewed
+top-28   top     make signoff at     ab7b5dc        +0.125    0          +0.022      53 (first  clean       4,706,769
+                 ad1455a from a                                                      pass)
+                 clean checkout,
+                 SIGNOFF PASS at
+                 both levels
 =======  ======  ==================  =============  ========  =========  ==========  =========  ==========  ==============
 
 (*) lane-1 ran on the lane RTL as it stood just before that commit; lane-2
 on the committed RTL.
 
-Records: lane-1 to lane-5 in lane.rst, top-1 to top-27 in top.rst. Pictures:
+Records: lane-1 to lane-5 in lane.rst, top-1 to top-28 in top.rst. Pictures:
 lane_place.png (lane-3, placed), lane_final.png (lane-4, routed metals),
 top_place.png (top-10, placed), top_congestion.png (top-5, gcells that
 overflowed in global routing, in red), top9_congestion.png and
