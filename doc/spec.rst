@@ -33,8 +33,9 @@ instance                       type                                    function
                                ``sky130_sram_2kbyte_1rw1r_32x512_8``
 =============================  ======================================  ==============================================
 
-The SRAMs, the correlator clock gate (``sky130_fd_sc_hd__sdlclkp_4``) and the
-reset synchroniser are used only through their wrappers in ``rtl/common``.
+The SRAMs, the clock gates (``sky130_fd_sc_hd__sdlclkp_4``) and the reset
+synchroniser are used only through their wrappers in ``rtl/common``. Each
+level has several clock gates, which are listed under Clocking.
 Every other register is a scan flop with a synchronous reset.
 
 =====  ======================  ===============================================================
@@ -328,13 +329,75 @@ The clock uncertainty is 0.36 ns for setup and 0.05 ns for hold. Cells and
 nets carry derates of 5% early and late, and the SRAMs carry 10% because they
 have only a typical view.
 
-Each lane has one clock gate in front of the correlator's window, products and
-accumulators. Its enable is set in the calibrate phase of calibration frames
-and while the lane is in reset, so that those registers take their reset. The
-gate's ``SCE`` input is ``scan_en``, which opens it in shift. Its enable path is
-timed by the clock gating check at the gate, whose clock pin is earlier than the
-gated registers by the latency of the gated tree, so the enable register is
-placed beside the gate.
+Clock gates
+~~~~~~~~~~~
+
+Register groups that hold for most of the time sit behind clock gates, each a
+``dtof_clock_gate`` around ``sky130_fd_sc_hd__sdlclkp_4``. A gate's enable is
+the load condition that its group had on the ungated clock, so the group's
+registers load at every edge that the gate passes and need no load enable of
+their own. Registers that load one entry at a time (skews, template bins,
+buffer slots, table entries) keep the selection of the entry. ``SCE`` is
+``scan_en`` on every gate.
+
+A lane has four gates.
+
+================================  ======================================  =====  ================================  ============================================
+gate                              registers                               flops  enable                            open
+================================  ======================================  =====  ================================  ============================================
+``u_clock_gate``                  correlator samples, window, products    951    ``reset``, ``calibrate_q`` or     in reset, at the edge that starts the
+                                  and accumulators, histogram fetch,             ``calibrating`` of the lane       lane's calibration, and until its last
+                                  write-back word of the lane controller         controller                        skew word is sent
+``u_correlator/u_template_gate``  template copy, 64 x 8 bits              512    ``beat_valid``                    the cycle after each of the 16 template
+                                                                                                                   beats
+``u_peak_finder/u_fit_gate``      copy of the sums, peak search, fit,     725    ``sums_valid``, or ``state``      36 edges for each pixel, from the arrival
+                                  divider and skew update                        other than ``IDLE``               of its sums to its skew update
+``u_skew_store/u_store_gate``     eight skews                             128    ``load_valid`` or                 the cycle after each of the row's four skew
+                                                                                 ``update_valid``                  words, and each skew update
+================================  ======================================  =====  ================================  ============================================
+
+The top has eight.
+
+======================================  ======================================  ========  ================================  ==========================================
+gate                                    registers                               flops     enable                            open
+======================================  ======================================  ========  ================================  ==========================================
+``u_template/u_sum_gate``               template sums, 64 x 26 bits, and the    1716      ``clear_active``, ``adding`` or   the clear after reset, the cycle after
+                                        broadcast beat registers                          ``forming``                       each read-out word of a calibration frame,
+                                                                                                                            and the 32 cycles of template forming
+``u_accumulate_gate``                   the crossbar's eight update receive     664       ``top_rst_n`` low, or the         in reset and in those phases
+                                        buffers                                           accumulate or drain phase
+``u_calibrate_gate``                    the crossbar's four read receive        1155      ``top_rst_n`` low, or the         in reset and in that phase
+                                        buffers and response registers, the               calibrate phase
+                                        skew map controller's four write-back
+                                        buffers and their arbiter
+``g_bank[b].u_pipeline/u_table_gate``   the bank's peak exponent table,         160 each  ``top_rst_n`` low,                in reset, at a row start, and in the cycle
+                                        32 x 5 bits                                       ``table_clear`` or                after each write of the bank
+                                                                                          ``newest_valid``
+``u_command/u_command_gate``            register address and skew map write     35        ``ready``                         between rows, while commands are taken
+                                        registers
+======================================  ======================================  ========  ================================  ==========================================
+
+The phase gates at the top rely on the row controller. It leaves the
+accumulate, drain and calibrate phases only after every lane reports idle,
+every credit has returned and the crossbar and write-back buffers are empty.
+No update therefore reaches the crossbar outside the accumulate and drain
+phases, and no read request, response or skew write-back outside the
+calibrate phase. In the same way a lane fetches histograms and sends skews
+only while it calibrates. The port comparison (``tests/ports``) checks these
+rules at every edge that one of these gates blocks.
+
+The correlators stay gated outside calibration frames, because a lane's
+``calibrate_q`` follows ``ctl_calibrate``, which the row controller raises
+only in calibration frames with a valid template. The template copy has a
+gate of its own, because it loads at the first row of a calibration frame,
+while ``u_clock_gate`` is closed.
+
+Every enable is formed from the registers named in the tables through at
+most a few gates. The enable path is timed by the clock gating check, whose
+clock pin is earlier than the gated registers by the latency of the gated
+tree, so each gate is placed beside its enable registers. A gate whose group
+has a synchronous reset has the reset in its enable, as described under
+Reset.
 
 The SRAMs are clocked by ``clk`` on both ports. Reads complete after the
 falling edge, so the half cycle from the falling edge to the read data register
@@ -376,11 +439,20 @@ soon as ``rst_n`` falls, so no port transfers a word at an edge where ``rst_n``
 is low, whatever the state of the registers behind them.
 
 Counting rising edges from the fall of ``rst_n``, the registered copies are low
-after the first and second edges, the ordinary registers take their reset at
-the third, and the correlator registers take theirs once the gate has passed a
-clock edge, at the fourth edge at the latest. The minimum pulse of 4 cycles
-given in the Interface therefore resets every register while ``rst_n`` is still
-low. The synchroniser's release adds two more edges of margin.
+after the first and second edges, and the ordinary registers take their reset
+at the third. A gated group with a synchronous reset has the reset register in
+its gate's enable (the lane's ``reset``, the top's ``top_rst_n``). That
+register is asserted from the second edge, the gate's latch takes the enable
+while ``clk`` is low, and the gate therefore passes the third edge, so these
+registers take their reset with the ordinary ones. The minimum pulse of 4
+cycles given in the Interface therefore resets every register while ``rst_n``
+is still low. The synchroniser's release adds two more edges of margin.
+
+The gated groups without a reset (template sums, template copies, skews, the
+peak finder's datapath and the command registers) had none on the ungated
+clock either. Their gates stay closed in reset unless a phase opens them, and
+the clear after reset rotates zeros through the sums with the sum gate
+open.
 
 ==============================  ============================================  ==============================================
 port or state                   while the reset is asserted                   after the reset
@@ -420,8 +492,12 @@ lane n        ``scan_in[2n+1:2n]``       ``scan_out[2n+1:2n]``
 top's own     ``scan_in[9:8]``           ``scan_out[9:8]``
 ============  =========================  ==========================
 
-Shift runs at 20 MHz with ``scan_en`` at 1, and capture runs in func mode. The
-correlator clock gate is open while ``scan_en`` is 1. ``rst_n`` must be held high
+Shift runs at 20 MHz with ``scan_en`` at 1, and capture runs in func mode.
+Every clock gate has ``scan_en`` on its ``SCE`` input, so every gated register
+shifts at each edge while ``scan_en`` is 1. In capture, with ``scan_en`` at 0,
+a gate follows its functional enable, which the shifted-in state of its enable
+registers sets, and its registers capture only at an edge that it passes. The
+gates' latches are in no chain. ``rst_n`` must be held high
 during shift and capture, because the synchroniser's flops are in a chain and
 assert asynchronously. No chain ends on the synchroniser's first stage. The
 SRAMs are not in any chain, and shifting may write them, so a reset and its

@@ -80,6 +80,7 @@ module dtof_lane #(
     lane_skew_store u_skew_store (
         .clk          (clk),
         .reset        (reset),
+        .scan_en      (scan_en),
         .skew_ld_valid(skew_ld_valid),
         .skew_ld_word (skew_ld_word),
         .skew_ld_data (skew_ld_data),
@@ -111,10 +112,12 @@ module dtof_lane #(
         .idle       (event_idle)
     );
 
+    // the fetch works only at the start edge and while calibrating, so it
+    // shares the correlator's gated clock
     lane_histogram_fetch #(
         .PASSES(PASSES)
     ) u_histogram_fetch (
-        .clk              (clk),
+        .clk              (gated_clk),
         .reset            (reset),
         .start            (start),
         .lane_id          (lane_id),
@@ -139,6 +142,7 @@ module dtof_lane #(
         .clk              (clk),
         .gated_clk        (gated_clk),
         .reset            (reset),
+        .scan_en          (scan_en),
         .tpl_valid        (tpl_valid),
         .tpl_index        (tpl_index),
         .tpl_data         (tpl_data),
@@ -157,6 +161,7 @@ module dtof_lane #(
     ) u_peak_finder (
         .clk         (clk),
         .reset       (reset),
+        .scan_en     (scan_en),
         .start       (start),
         .sums        (sums),
         .sums_valid  (sums_valid),
@@ -169,6 +174,7 @@ module dtof_lane #(
 
     lane_controller u_controller (
         .clk           (clk),
+        .gated_clk     (gated_clk),
         .reset         (reset),
         .ctl_calibrate (ctl_calibrate),
         .skews         (skews),

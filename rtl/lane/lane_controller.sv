@@ -1,5 +1,6 @@
 module lane_controller (
     input  logic             clk,
+    input  logic             gated_clk,
     input  logic             reset,
     input  logic             ctl_calibrate,
     input  logic [7:0][15:0] skews,
@@ -25,8 +26,9 @@ module lane_controller (
 
     assign start = calibrate_q && !calibrating;
 
-    // open in reset as well, so that the correlator registers are reset
-    assign gate_enable = reset || calibrating;
+    // open in reset as well, so that the gated registers are reset, and at
+    // the start edge, at which the fetch begins
+    assign gate_enable = reset || calibrate_q || calibrating;
 
     // word w goes out once pixels 2w and 2w+1 hold their new skews
     assign send = calibrating && !words_sent[2] && (pixels_done >= {words_sent, 1'b0} + 4'd2)
@@ -67,7 +69,8 @@ module lane_controller (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // a word is only sent while calibrating, so its register is on the gated clock
+    always_ff @(posedge gated_clk) begin
         if (send) begin
             skew_wb_word <= words_sent[1:0];
             skew_wb_data <= {skews[{words_sent[1:0], 1'b1}], skews[{words_sent[1:0], 1'b0}]};

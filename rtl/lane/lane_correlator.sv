@@ -4,6 +4,7 @@ module lane_correlator #(
     input  logic                  clk,
     input  logic                  gated_clk,
     input  logic                  reset,
+    input  logic                  scan_en,
     input  logic                  tpl_valid,
     input  logic [3:0]            tpl_index,
     input  logic [31:0]           tpl_data,
@@ -25,6 +26,7 @@ module lane_correlator #(
     logic [3:0]  beat_index;
     logic [31:0] beat_data;
     logic [7:0]  template_bins [64];
+    logic        template_clk;
 
     // scaler and window feed
     logic [4:0]  shift;
@@ -64,9 +66,17 @@ module lane_correlator #(
         beat_data <= tpl_data;
     end
 
-    always_ff @(posedge clk) begin
+    // template copy gate
+    dtof_clock_gate u_template_gate (
+        .clk      (clk),
+        .enable   (beat_valid),
+        .scan_en  (scan_en),
+        .gated_clk(template_clk)
+    );
+
+    always_ff @(posedge template_clk) begin
         for (int bin = 0; bin < 64; bin++) begin
-            if (beat_valid && (beat_index == 4'(bin / 4))) begin
+            if (beat_index == 4'(bin / 4)) begin
                 template_bins[bin] <= beat_data[8 * (bin % 4) +: 8];
             end
         end

@@ -3,6 +3,7 @@ module lane_peak_finder #(
 ) (
     input  logic                  clk,
     input  logic                  reset,
+    input  logic                  scan_en,
     input  logic                  start,
     input  logic [LAGS-1:0][21:0] sums,
     input  logic                  sums_valid,
@@ -33,6 +34,8 @@ module lane_peak_finder #(
     } state_t;
 
     state_t      state;
+    logic        fit_enable;
+    logic        fit_clk;
     logic [2:0]  pixel;
     logic [16:0][21:0] copy;
     logic [4:0]  index;
@@ -88,9 +91,20 @@ module lane_peak_finder #(
     assign fit = edge_lag ? 6'd0 : (negative ? 6'd0 - {1'b0, fit_magnitude} : {1'b0, fit_magnitude});
     assign total_high = {current[15], current[15:8]} + {{6{step[10]}}, step[10:8]} + 9'(total_carry);
 
+    // datapath clock gate, open from the sums' arrival until the skew update
+    assign fit_enable = sums_valid || (state != IDLE);
+
+    dtof_clock_gate u_fit_gate (
+        .clk      (clk),
+        .enable   (fit_enable),
+        .scan_en  (scan_en),
+        .gated_clk(fit_clk)
+    );
+
     // the copy frees the accumulators for the next pixel while this one is
-    // fitted, and shifts towards entry 0 during the scan
-    always_ff @(posedge clk) begin
+    // fitted, and shifts towards entry 0 after loading. Only the scan reads
+    // it, so the shift also runs on through the fit.
+    always_ff @(posedge fit_clk) begin
         if (sums_valid) begin
             for (int unit = 0; unit < LAGS; unit++) begin
                 if (!sums_pass) begin
@@ -99,7 +113,7 @@ module lane_peak_finder #(
                     copy[(LAGS + unit < 17) ? LAGS + unit : 0] <= sums[unit];
                 end
             end
-        end else if (state == SCAN) begin
+        end else begin
             for (int entry = 0; entry < 16; entry++) begin
                 copy[entry] <= copy[entry + 1];
             end
@@ -157,7 +171,7 @@ module lane_peak_finder #(
 
     // wide sums and differences take two cycles, the low part first with its
     // carry or borrow registered
-    always_ff @(posedge clk) begin
+    always_ff @(posedge fit_clk) begin
         case (state)
             IDLE: begin
                 index <= 5'd0;

@@ -1,6 +1,7 @@
 module lane_skew_store (
     input  logic             clk,
     input  logic             reset,
+    input  logic             scan_en,
     input  logic             skew_ld_valid,
     input  logic [1:0]       skew_ld_word,
     input  logic [31:0]      skew_ld_data,
@@ -13,6 +14,8 @@ module lane_skew_store (
     logic        load_valid;
     logic [1:0]  load_word;
     logic [31:0] load_data;
+    logic        store_enable;
+    logic        store_clk;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -27,7 +30,17 @@ module lane_skew_store (
         load_data <= skew_ld_data;
     end
 
-    always_ff @(posedge clk) begin
+    // skew clock gate
+    assign store_enable = load_valid || update_valid;
+
+    dtof_clock_gate u_store_gate (
+        .clk      (clk),
+        .enable   (store_enable),
+        .scan_en  (scan_en),
+        .gated_clk(store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
         for (int pixel = 0; pixel < 8; pixel++) begin
             if (load_valid && (load_word == 2'(pixel / 2))) begin
                 skews[pixel] <= load_data[16 * (pixel % 2) +: 16];

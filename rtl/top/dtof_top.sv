@@ -126,6 +126,8 @@ module dtof_top (
 
     // row control
     logic        clear_active;
+    logic        accumulate_active;
+    logic        calibrate_active;
     logic [8:0]  clear_count;
     logic        accept;
     logic        row_start;
@@ -140,6 +142,12 @@ module dtof_top (
     logic [8:0]  command_address;
     logic [3:0]  command_mask;
     logic [31:0] command_data;
+
+    // phase clocks
+    logic        accumulate_enable;
+    logic        accumulate_clk;
+    logic        calibrate_enable;
+    logic        calibrate_clk;
 
     top_reset u_reset (
         .clk       (clk),
@@ -179,6 +187,7 @@ module dtof_top (
         .clk              (clk),
         .rst_n            (top_rst_n),
         .rst_sync_n       (rst_sync_n),
+        .scan_en          (scan_en),
         .cmd_valid        (cmd_valid),
         .cmd_ready        (cmd_ready),
         .cmd_data         (cmd_data),
@@ -194,6 +203,8 @@ module dtof_top (
         .template_valid   (template_valid),
         .readout_done     (readout_done),
         .clear_active     (clear_active),
+        .accumulate_active(accumulate_active),
+        .calibrate_active (calibrate_active),
         .clear_count      (clear_count),
         .accept           (accept),
         .row_start        (row_start),
@@ -380,9 +391,32 @@ module dtof_top (
         .sts_drop      (sts_drop[3])
     );
 
+    // Updates reach the crossbar only in the accumulate and drain phases, and
+    // reads and skew write-backs only in the calibration phase, because the
+    // command decoder leaves each phase only once every lane is idle and every
+    // credit is back. Both gates are open in reset for the buffers' resets.
+    assign accumulate_enable = !top_rst_n || accumulate_active;
+    assign calibrate_enable = !top_rst_n || calibrate_active;
+
+    dtof_clock_gate u_accumulate_gate (
+        .clk      (clk),
+        .enable   (accumulate_enable),
+        .scan_en  (scan_en),
+        .gated_clk(accumulate_clk)
+    );
+
+    dtof_clock_gate u_calibrate_gate (
+        .clk      (clk),
+        .enable   (calibrate_enable),
+        .scan_en  (scan_en),
+        .gated_clk(calibrate_clk)
+    );
+
     top_crossbar u_crossbar (
         .clk           (clk),
         .rst_n         (top_rst_n),
+        .accumulate_clk(accumulate_clk),
+        .calibrate_clk (calibrate_clk),
         .upd0_valid    (upd0_valid),
         .upd0_pixel    (upd0_pixel),
         .upd0_bin      (upd0_bin),
@@ -419,6 +453,7 @@ module dtof_top (
         top_bank u_pipeline (
             .clk            (clk),
             .rst_n          (top_rst_n),
+            .scan_en        (scan_en),
             .grant_valid    (grant_valid[b]),
             .grant_read     (grant_read[b]),
             .grant_lane     (grant_lane[b]),
@@ -494,6 +529,7 @@ module dtof_top (
     top_skew_map u_skew_control (
         .clk            (clk),
         .rst_n          (top_rst_n),
+        .calibrate_clk  (calibrate_clk),
         .clear_active   (clear_active),
         .clear_count    (clear_count),
         .load_start     (load_start),
@@ -563,6 +599,7 @@ module dtof_top (
     top_template u_template (
         .clk           (clk),
         .rst_n         (top_rst_n),
+        .scan_en       (scan_en),
         .clear_active  (clear_active),
         .accumulate    (word_moved && calibration_frame),
         .word          (word),

@@ -1,6 +1,7 @@
 module top_bank (
     input  logic            clk,
     input  logic            rst_n,
+    input  logic            scan_en,
 
     input  logic            grant_valid,
     input  logic            grant_read,
@@ -65,6 +66,8 @@ module top_bank (
     logic [16:0] total;
     logic [15:0] sum;
     logic [4:0]  sum_length;
+    logic        table_enable;
+    logic        table_clk;
 
     // port 1
     assign sram_read_en = grant_valid || readout_read;
@@ -178,7 +181,17 @@ module top_bank (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // table clock gate, open in reset, at a clear and after every write
+    assign table_enable = !rst_n || table_clear || newest_valid;
+
+    dtof_clock_gate u_table_gate (
+        .clk      (clk),
+        .enable   (table_enable),
+        .scan_en  (scan_en),
+        .gated_clk(table_clk)
+    );
+
+    always_ff @(posedge table_clk) begin
         if (!rst_n || table_clear) begin
             exponent_table <= '0;
         end else if (newest_valid && sum_length > exponent_table[newest_pixel]) begin

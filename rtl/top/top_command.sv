@@ -2,6 +2,7 @@ module top_command (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        rst_sync_n,
+    input  logic        scan_en,
 
     input  logic        cmd_valid,
     output logic        cmd_ready,
@@ -20,6 +21,8 @@ module top_command (
     input  logic        readout_done,
 
     output logic        clear_active,
+    output logic        accumulate_active,
+    output logic        calibrate_active,
     output logic [8:0]  clear_count,
     output logic        accept,
     output logic        row_start,
@@ -75,12 +78,15 @@ module top_command (
     logic        quiet;
     logic [2:0]  drop_events;
     logic [16:0] drop_total;
+    logic        command_clk;
 
     assign cmd_ready = ready && rst_sync_n;
     assign command = cmd_valid && cmd_ready;
     assign opcode = cmd_data[15:12];
     assign quiet = &idle && crossbar_empty && !(|bank_busy) && writeback_empty;
     assign clear_active = phase == PHASE_CLEAR;
+    assign accumulate_active = (phase == PHASE_ACCUMULATE) || (phase == PHASE_DRAIN);
+    assign calibrate_active = phase == PHASE_CALIBRATE;
 
     // row controller
     always_ff @(posedge clk) begin
@@ -195,7 +201,15 @@ module top_command (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // command register gate, open while commands are taken
+    dtof_clock_gate u_command_gate (
+        .clk      (clk),
+        .enable   (ready),
+        .scan_en  (scan_en),
+        .gated_clk(command_clk)
+    );
+
+    always_ff @(posedge command_clk) begin
         if (command && opcode == OPCODE_REG_WRITE && !data_expected) begin
             register_address <= cmd_data[7:0];
         end
@@ -230,7 +244,7 @@ module top_command (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge command_clk) begin
         if (command && data_expected) begin
             command_address <= skew_zone[9:1];
             command_mask <= skew_zone[0] ? 4'b1100 : 4'b0011;

@@ -1,6 +1,8 @@
 module top_crossbar (
     input  logic                 clk,
     input  logic                 rst_n,
+    input  logic                 accumulate_clk,
+    input  logic                 calibrate_clk,
 
     input  logic [3:0]           upd0_valid,
     input  logic [3:0][4:0]      upd0_pixel,
@@ -57,7 +59,7 @@ module top_crossbar (
     // input buffers
     for (genvar n = 0; n < 4; n++) begin : g_lane
         top_credit_buffer #(.WIDTH(15)) u_upd0_buffer (
-            .clk       (clk),
+            .clk       (accumulate_clk),
             .rst_n     (rst_n),
             .push      (upd0_valid[n]),
             .push_data ({upd0_pixel[n], upd0_bin[n][5:1], upd0_weight[n]}),
@@ -68,7 +70,7 @@ module top_crossbar (
         );
 
         top_credit_buffer #(.WIDTH(15)) u_upd1_buffer (
-            .clk       (clk),
+            .clk       (accumulate_clk),
             .rst_n     (rst_n),
             .push      (upd1_valid[n]),
             .push_data ({upd1_pixel[n], upd1_bin[n][5:1], upd1_weight[n]}),
@@ -79,7 +81,7 @@ module top_crossbar (
         );
 
         top_credit_buffer #(.WIDTH(11)) u_rd_buffer (
-            .clk       (clk),
+            .clk       (calibrate_clk),
             .rst_n     (rst_n),
             .push      (rd_valid[n]),
             .push_data ({rd_pixel[n], rd_bin[n]}),
@@ -166,7 +168,7 @@ module top_crossbar (
         for (genvar t = 0; t < 4; t++) begin : g_table
             assign head_entry[t] = exponent_table[t][rd_head[n][10:6]];
 
-            always_ff @(posedge clk) begin
+            always_ff @(posedge calibrate_clk) begin
                 if (rd_pop[n]) begin
                     granted_entry[t] <= head_entry[t];
                 end
@@ -182,7 +184,7 @@ module top_crossbar (
             end
         end
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge calibrate_clk) begin
             exponent <= largest;
         end
 
@@ -190,7 +192,7 @@ module top_crossbar (
             assign hit[b] = response_read[b] && response_lane[b] == n[1:0];
         end
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge calibrate_clk) begin
             if (!rst_n) begin
                 rsp_valid[n] <= 1'b0;
             end else begin
@@ -198,7 +200,7 @@ module top_crossbar (
             end
         end
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge calibrate_clk) begin
             if (hit[0]) begin
                 rsp_data[n] <= response_half[0] ? bank_data[0][31:16] : bank_data[0][15:0];
                 rsp_exponent[n] <= exponent;

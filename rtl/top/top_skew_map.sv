@@ -1,6 +1,7 @@
 module top_skew_map (
     input  logic            clk,
     input  logic            rst_n,
+    input  logic            calibrate_clk,
 
     input  logic            clear_active,
     input  logic [8:0]      clear_count,
@@ -89,10 +90,10 @@ module top_skew_map (
 
     assign read_data = data;
 
-    // write-back buffers
+    // write-back buffers, which lanes fill only in the calibration phase
     for (genvar n = 0; n < 4; n++) begin : g_lane
         top_credit_buffer #(.WIDTH(34)) u_wb_buffer (
-            .clk       (clk),
+            .clk       (calibrate_clk),
             .rst_n     (rst_n),
             .push      (skew_wb_valid[n]),
             .push_data ({skew_wb_word[n], skew_wb_data[n]}),
@@ -106,7 +107,7 @@ module top_skew_map (
     assign writeback_turn = !clear_active && !command_write;
 
     top_round_robin u_arbiter (
-        .clk    (clk),
+        .clk    (calibrate_clk),
         .rst_n  (rst_n),
         .request(wb_head_valid),
         .advance(writeback_turn),

@@ -1,6 +1,7 @@
 module top_template (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        clear_active,
     input  logic        accumulate,
@@ -32,6 +33,7 @@ module top_template (
     logic [4:0]        length;
     logic [7:0]        scaled_low;
     logic [7:0]        scaled_high;
+    logic              sum_clk;
 
     // the read-out word is registered first, so the adders start from a register
     always_ff @(posedge clk) begin
@@ -60,17 +62,23 @@ module top_template (
         end
     end
 
+    // sum clock gate
+    dtof_clock_gate u_sum_gate (
+        .clk      (clk),
+        .enable   (rotate),
+        .scan_en  (scan_en),
+        .gated_clk(sum_clk)
+    );
+
     // the sums have no reset: the clear after reset rotates zeros through
     // every slot, which saves a gate on each of the 1664 flip-flops
-    always_ff @(posedge clk) begin
-        if (rotate) begin
-            for (int j = 0; j < 31; j++) begin
-                sum_low[j] <= sum_low[j+1];
-                sum_high[j] <= sum_high[j+1];
-            end
-            sum_low[31] <= new_low;
-            sum_high[31] <= new_high;
+    always_ff @(posedge sum_clk) begin
+        for (int j = 0; j < 31; j++) begin
+            sum_low[j] <= sum_low[j+1];
+            sum_high[j] <= sum_high[j+1];
         end
+        sum_low[31] <= new_low;
+        sum_high[31] <= new_high;
     end
 
     // sums only grow, so the bit length of the OR is that of the largest sum
@@ -128,7 +136,8 @@ module top_template (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // beats are formed only while the sums rotate
+    always_ff @(posedge sum_clk) begin
         if (forming && !form_count[0]) begin
             first_half <= {scaled_high, scaled_low};
         end

@@ -56,6 +56,7 @@ module crossbar_miter (
 
     top_crossbar u_design (
         .clk, .rst_n,
+        .accumulate_clk(clk), .calibrate_clk(clk),
         .upd0_valid, .upd0_pixel, .upd0_bin, .upd0_weight, .upd0_credit(design.upd0_credit),
         .upd1_valid, .upd1_pixel, .upd1_bin, .upd1_weight, .upd1_credit(design.upd1_credit),
         .rd_valid, .rd_pixel, .rd_bin, .rd_credit(design.rd_credit),
