@@ -70,6 +70,24 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.05
+# Left to itself the tree builder characterised clkbuf_16 alone and put one
+# at every leaf, about ten registers each, with 454 dummy loads to even their
+# delays: 21.4 mW of clock cells at tt (estimated at the tree stage, run
+# top-28's placement). Leaves of clkbuf_8 carry 32 registers within 100 um,
+# about 80 fF, at the 150 ps that the registers' clock pins allow at tt, and
+# the post-tree step sizes each leaf to its load instead of dummy loads. The
+# tree's own levels keep clkbuf_16 for their long wires. In trial x7 this
+# gave 331 clock cells and 11.1 mW, with the registers' arrivals at ss
+# spread over 0.49 ns against 0.71 ns.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+    -root_buf sky130_fd_sc_hd__clkbuf_16 -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_8 \
+    -sink_clustering_size 32 -sink_clustering_max_diameter 100
+# The trunk's clkbuf_16 stand at most 700 um apart. One driving 700 um of
+# wire and the next one's input, about 120 fF, switches in 0.22 ns at ss,
+# and each stage less on the lanes' branches is a stage less ahead of the
+# register tree, whose delay the lanes' own trees set.
+export CLOCK_TRUNK_SPAN = 700
 
 # routing
 export MIN_ROUTING_LAYER = met1

@@ -19,6 +19,282 @@ $root_buffer setLocation [$core xMin] [expr {min(max([$pin yMin], [$core yMin]),
 $root_buffer setPlacementStatus PLACED
 global_connect
 
+# clock trunk
+# The tree builder puts the register tree's root at the centre of its sinks
+# and leaves the wire from the root buffer at the clk pin to the router. In
+# release 1.0 that wire ran 2,550 um below the lower left bank. The trunk
+# below runs from the root buffer along the horizontal arm, at the pin's
+# height, to a branch point in the middle of the cross. The register tree
+# hangs there, and so does a branch to each side, which runs back along the
+# arm to the channel between the lanes and the banks and splits there, up
+# and down the channel to the lanes' clock pins. Each of its nets joins two
+# points on one straight line, or sits at one point.
+namespace eval ::trunk {}
+
+proc ::trunk::point_at {path distance} {
+    lassign $path x0 y0
+    foreach {x1 y1} [lrange $path 2 end] {
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$distance <= $length} {
+            set f [expr {$length > 0 ? double($distance) / $length : 0.0}]
+            return [list [expr {round($x0 + $f * ($x1 - $x0))}] [expr {round($y0 + $f * ($y1 - $y0))}]]
+        }
+        set distance [expr {$distance - $length}]
+        lassign [list $x1 $y1] x0 y0
+    }
+    return [list $x0 $y0]
+}
+
+proc ::trunk::buffer {name input x y} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::trunk::master]
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    return $output
+}
+
+# buffers at equal steps along a path of points, the first at the path's
+# start when from is 0, each driving the next; returns the last one's net
+proc ::trunk::chain {name input path from} {
+    set length 0
+    lassign $path x0 y0
+    foreach {x1 y1} [lrange $path 2 end] {
+        set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+        lassign [list $x1 $y1] x0 y0
+    }
+    set steps [expr {max(1, int(ceil(double($length) / $::trunk::span)))}]
+    set net $input
+    for {set step $from} {$step <= $steps} {incr step} {
+        lassign [point_at $path [expr {$length * $step / $steps}]] x y
+        set net [buffer ${name}_$step $net $x $y]
+    }
+    puts [format "trunk: %s, %d buffers over %.0f um" $name [expr {$steps - $from + 1}] \
+        [expr {$length / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+    return $net
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::trunk::master sky130_fd_sc_hd__clkbuf_16
+set ::trunk::span [expr {$::env(CLOCK_TRUNK_SPAN) * $dbu}]
+
+# branch point: the middle of the cross between the four banks
+set die [$block getDieArea]
+set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set cross_x0 [$die xMin]
+set cross_x1 [$die xMax]
+set cross_y0 [$die yMin]
+set cross_y1 [$die yMax]
+set banks {}
+foreach inst [$block getInsts] {
+    if {![string match sky130_sram_1kbyte_* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] < $middle_x} {
+        set cross_x0 [expr {max($cross_x0, [$box xMax])}]
+    } else {
+        set cross_x1 [expr {min($cross_x1, [$box xMin])}]
+    }
+    if {[$box yMax] < $middle_y} {
+        set cross_y0 [expr {max($cross_y0, [$box yMax])}]
+    } else {
+        set cross_y1 [expr {min($cross_y1, [$box yMin])}]
+    }
+    lappend banks $inst
+}
+set root_buffer [$block findInst clk_root_buffer]
+set root_box [$root_buffer getBBox]
+set trunk_y [expr {([$root_box yMin] + [$root_box yMax]) / 2}]
+if {[llength $banks] != 4 || $trunk_y <= $cross_y0 || $trunk_y >= $cross_y1} {
+    utl::error FLW 960 "trunk: the clk pin does not face the horizontal arm"
+}
+set branch_x [expr {($cross_x0 + $cross_x1) / 2}]
+
+# root to the branch point
+set root_net [$block findNet clk_root]
+set roots {}
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend roots $iterm
+    $iterm disconnect
+}
+set branch_net [::trunk::chain clk_trunk $root_net [list [$root_box xMax] $trunk_y $branch_x $trunk_y] 1]
+foreach iterm $roots {
+    $iterm connect $branch_net
+}
+
+# lane branches
+set side_heads {}
+foreach side {west east} {
+    set lanes {}
+    foreach entry $::lane_clock_pins {
+        lassign $entry inst_name pin_name
+        set iterm [[$block findInst $inst_name] findITerm $pin_name]
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {($x < $branch_x) == ($side eq "west")} {
+            lappend lanes [list $iterm $x [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    if {[llength $lanes] == 0} continue
+
+    # the channel's centre line, between the lanes' edge and the banks' edge
+    set lane_edge [lindex $lanes 0 1]
+    set bank_edge {}
+    foreach bank $banks {
+        set box [$bank getBBox]
+        lappend bank_edge [expr {$side eq "west" ? [$box xMin] : [$box xMax]}]
+    }
+    set bank_edge [expr {$side eq "west" ? [tcl::mathfunc::min {*}$bank_edge] : [tcl::mathfunc::max {*}$bank_edge]}]
+    set channel_x [expr {($lane_edge + $bank_edge) / 2}]
+
+    set side_net [::trunk::chain clk_$side $branch_net [list $branch_x $trunk_y $channel_x $trunk_y] 0]
+    lappend side_heads [[$block findInst clk_${side}_0] findITerm A]
+    foreach lane $lanes {
+        lassign $lane iterm x y
+        set lane_net [::trunk::chain clk_[[$iterm getInst] getName] $side_net \
+            [list $channel_x $trunk_y $channel_x $y] 0]
+        $iterm connect $lane_net
+    }
+}
+global_connect
+
+# leaf sizes
+# The tree builder gives every leaf the same buffer, while its clusters hold
+# from 2 to 33 registers and its branches differ in length. In trial w1 the
+# leaf stage took 0.26 to 0.62 ns at ss. Each leaf buffer here takes the
+# clock buffer or delay cell that brings its registers' mean arrival nearest
+# the median over the leaves, within the slew their clock pins allow, and
+# the pass repeats while the loads of the level above settle.
+estimate_parasitics -placement
+set leaf_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s25_2
+    sky130_fd_sc_hd__clkdlybuf4s50_2}
+# 150 ps at tt on a register's clock pin is about 0.26 ns at ss
+set leaf_slew 0.25
+set leaves {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![string match sky130_fd_sc_hd__* [get_name [[$pin instance] cell]]]} continue
+    set driver [lindex [get_pins -of_objects [$pin net] -filter "direction==output"] 0]
+    set buffer [get_full_name [$driver instance]]
+    if {![string match clkbuf_leaf_* $buffer]} continue
+    dict lappend leaves $buffer $pin
+}
+
+proc ::trunk::leaf_figures {pins} {
+    set sum 0.0
+    set slew 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+    }
+    return [list [expr {$sum / [llength $pins]}] $slew]
+}
+
+for {set pass 0} {$pass < 4} {incr pass} {
+    set means {}
+    dict for {buffer pins} $leaves {
+        lappend means [lindex [::trunk::leaf_figures $pins] 0]
+    }
+    set means [lsort -real $means]
+    set target [lindex $means [expr {[llength $means] / 2}]]
+    puts [format "leaves: %d, mean arrivals %.3f to %.3f ns at ss, target %.3f" [llength $means] \
+        [lindex $means 0] [lindex $means end] $target]
+    if {$pass == 3} break
+    set changed 0
+    dict for {buffer pins} $leaves {
+        set inst [get_cells $buffer]
+        set start [get_name [$inst liberty_cell]]
+        set best $start
+        set best_error 1e9
+        foreach cell $leaf_cells {
+            replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+            lassign [::trunk::leaf_figures $pins] mean slew
+            if {$slew > $leaf_slew} continue
+            set error [expr {abs($mean - $target)}]
+            if {$error < $best_error - 0.005} {
+                set best $cell
+                set best_error $error
+            }
+        }
+        replace_cell $inst [lindex [get_lib_cells */$best] 0]
+        if {$best ne $start} {
+            incr changed
+        }
+    }
+    puts "leaves: $changed resized"
+}
+
+# balance
+# A lane's registers are clocked its view's insertion delay after its pin.
+# Stages go in at the branch point, ahead of the register tree or of both
+# side branches, until the lanes' mean arrival at ss lies within 0.08 ns of
+# the top registers' mean, or one more stage would pass it.
+set lane_delay {}
+foreach file $::env(SLOW_LIB_FILES) {
+    if {![string match *dtof_lane* [file tail $file]]} continue
+    set text [read [set channel [open $file]]]
+    close $channel
+    foreach kind {min max} {
+        set pattern "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(.(\[0-9.\]+)"
+        if {![regexp $pattern $text -> value]} {
+            utl::error FLW 961 "trunk: no ${kind}_clock_tree_path in $file"
+        }
+        lappend lane_delay $value
+    }
+}
+if {[llength $lane_delay] != 2} {
+    utl::error FLW 962 "trunk: no slow view of the lane among SLOW_LIB_FILES"
+}
+set lane_delay [expr {([lindex $lane_delay 0] + [lindex $lane_delay 1]) / 2}]
+
+set register_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_name [[$pin instance] cell]]
+    if {[string match *dlclkp* $cell] || [string match *clkbuf* $cell]} continue
+    lappend register_pins $pin
+}
+set lane_pins [get_pins u_lane*/clk]
+
+for {set round 0} {$round < 12} {incr round} {
+    estimate_parasitics -placement
+    set sum 0.0
+    foreach pin $register_pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    set top_mean [expr {$sum / [llength $register_pins]}]
+    set sum 0.0
+    foreach pin $lane_pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise] + $lane_delay}]
+    }
+    set lane_mean [expr {$sum / [llength $lane_pins]}]
+    set gap [expr {$lane_mean - $top_mean}]
+    puts [format "trunk: top registers %.3f ns, lanes %.3f ns at ss" $top_mean $lane_mean]
+    if {abs($gap) <= 0.08 || ($round > 0 && $gap * $last_gap < 0)} break
+    set last_gap $gap
+    if {$gap > 0} {
+        set net [::trunk::buffer clk_register_delay_$round $branch_net $branch_x $trunk_y]
+        foreach iterm $roots {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        set roots [list [[$block findInst clk_register_delay_$round] findITerm A]]
+    } else {
+        set net [::trunk::buffer clk_lane_delay_$round $branch_net $branch_x $trunk_y]
+        foreach iterm $side_heads {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        set side_heads [list [[$block findInst clk_lane_delay_$round] findITerm A]]
+    }
+}
+global_connect
+
 # SRAM clock pins: each gets a buffer of its own beside it, driven from the
 # net that feeds the nearest leaf buffer, so it switches with the registers
 set block [ord::get_db_block]
@@ -69,48 +345,6 @@ foreach entry $::sram_clock_pins {
     puts [format "cts: %s/%s from %s beside %s, %.0f um away" $inst_name $pin_name [$parent getName] \
         [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
     incr count
-}
-global_connect
-
-# Lanes' clock pins: a leaf buffer each
-# The tree builder hangs the four lanes' clock pins on two leaf buffers,
-# two lanes a buffer, and each such net ran about 1,780 um. With the antenna
-# diodes that routing put on it (31 and 80), it reached 0.97 ns of
-# transition at ss in run top-11, against the limit of 0.75 ns. Each lane
-# beyond the first on such a net gets a copy of the leaf buffer beside the
-# original, fed from the same net, so every lane keeps the same number of
-# stages and about the same insertion delay.
-set block [ord::get_db_block]
-set count 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver NULL
-    set lanes {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        } elseif {[[[$iterm getInst] getMaster] getType] eq "BLOCK"
-                  && ![string match sky130_sram_* [[[$iterm getInst] getMaster] getName]]} {
-            lappend lanes $iterm
-        }
-    }
-    if {$driver eq "NULL" || [llength $lanes] < 2} continue
-    set leaf [$driver getInst]
-    set input [[$leaf findITerm A] getNet]
-    foreach iterm [lrange $lanes 1 end] {
-        set copy [odb::dbInst_create $block [$leaf getMaster] lane_clkbuf_$count]
-        set copy_net [odb::dbNet_create $block lane_clk_$count]
-        $copy_net setSigType CLOCK
-        [$copy findITerm A] connect $input
-        [$copy findITerm X] connect $copy_net
-        $iterm disconnect
-        $iterm connect $copy_net
-        lassign [$leaf getLocation] x y
-        $copy setLocation $x $y
-        $copy setPlacementStatus PLACED
-        puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from [$net getName] to a copy of [$leaf getName]"
-        incr count
-    }
 }
 global_connect
 
