@@ -5,7 +5,7 @@
 SIGNOFF_LOGS := $(BUILD)/signoff-run
 LANE_FINAL := $(LANE_RESULTS)/6_final.v
 TOP_FINAL := $(TOP_RESULTS)/6_final.v
-OWN_CHECKS := scan_lane scan_top latency_final xprop flat_timing layout_lane layout_top
+OWN_CHECKS := scan_lane scan_top latency_final xprop ports flat_timing layout_lane layout_top clock_lane clock_top sram
 
 .PHONY: signoff signoff-build signoff-command signoff-checks $(addprefix own-,$(OWN_CHECKS))
 
@@ -62,3 +62,15 @@ own-layout_lane:
 
 own-layout_top:
 	bash tests/layout/run.sh top
+
+own-ports:
+	bash tests/ports/run.sh
+
+own-clock_lane:
+	bash tests/layout/clock.sh lane
+
+own-clock_top:
+	bash tests/layout/clock.sh top
+
+own-sram:
+	bash tests/sram/run.sh

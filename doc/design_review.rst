@@ -81,7 +81,8 @@ Runs marked planned have not taken place yet.
      - About 4 ns inside the lane for outputs and 3 ns for inputs, counted
        from the mean clock arrival.
      - lane sign-off timing at ss (run lane-1: setup +0.101 ns), flat
-       timing across both levels (planned)
+       timing across both levels (tests/flat, run top-28: lane ports at
+       least +1.471 ns setup at ss and +0.079 ns hold at ff)
    * - 8
      - An event at -1/32 bin lost the 15/16 that belongs in bin 0.
      - minor
@@ -195,11 +196,15 @@ Runs marked planned have not taken place yet.
        each rising edge. At the slow corner the half cycle could be used up,
        and timing with the 10% derate would not show it.
      - serious
-     - Open. Figures of the read path are estimates, and the integration
-       notes say so. A flat timing run with a late derate of 2.0 on the SRAM
-       arcs, and a gate-level run that checks the read data registers never
-       capture an unknown, are planned.
-     - planned
+     - The margin is measured on the built top. At ss every read path
+       absorbs at least 4.148 ns after the falling edge, against the model's
+       3 ns. A late derate of 2.0 on the SRAM arcs would leave the worst
+       path 3.33 ns of slack. A gate-level run with the model's delays fails
+       when a read data register loads an unknown. The figures rest on the
+       typical view and remain estimates, as the integration notes say.
+     - SRAM read path check (tests/sram), run top-28: PASS, no unknown
+       load in ``workload`` and ``calibration``. It fails with a model that
+       answers after 6.5 ns.
    * - 22
      - The die tables still gave the first plan's sizes (2490 x 1867.5 um,
        a keep-out of about 498 x 234 um) and did not add up to the built die.
