@@ -5,7 +5,7 @@
 SIGNOFF_LOGS := $(BUILD)/signoff-run
 LANE_FINAL := $(LANE_RESULTS)/6_final.v
 TOP_FINAL := $(TOP_RESULTS)/6_final.v
-OWN_CHECKS := scan_lane scan_top latency_final xprop ports flat_timing layout_lane layout_top clock_lane clock_top sram
+OWN_CHECKS := scan_lane scan_top latency_final xprop ports random flat_timing layout_lane layout_top clock_lane clock_top sram
 
 .PHONY: signoff signoff-build signoff-command signoff-checks $(addprefix own-,$(OWN_CHECKS))
 
@@ -65,6 +65,9 @@ own-layout_top:
 
 own-ports:
 	bash tests/ports/run.sh
+
+own-random:
+	bash tests/review/run.sh
 
 own-clock_lane:
 	bash tests/layout/clock.sh lane

@@ -5,9 +5,11 @@ The plan was reviewed before design work by working concrete cases through
 it, and only faults that a failing case could show were kept. Rows 1 to 12
 come from the first review, rows 13 to 15 from a second reading of the
 plan, rows 16 and 17 from the review of the floorplan changes that the
-first top runs called for, and rows 20 to 28 from a review of the reworked
+first top runs called for, rows 20 to 28 from a review of the reworked
 bank cluster, in which the reviewer had only the requirements and the
-specification's floorplan section. Every fix is part of the Specification
+specification's floorplan section, and rows 29 to 31 from a review of the
+clock gates of release 1.1, with the requirements and the specification's
+Clocking, Reset and Test sections. Every fix is part of the Specification
 and the Interface. Test names are testbench runs selected by ``+test=NAME``.
 Runs marked planned have not taken place yet.
 
@@ -256,3 +258,39 @@ Runs marked planned have not taken place yet.
      - note
      - The cells placed there are counted from the placed top.
      - run top-8
+   * - 29
+     - The port comparison starts both copies from all-zero registers, so it
+       cannot see a gated group that misses its reset. With ``!top_rst_n``
+       taken out of the accumulate gate's enable, the update buffers keep
+       their heads through a reset. The twelve runs of the port comparison
+       and three random runs from a zero start with 47 resets all pass,
+       while from a random start ``ev*_ready`` differs from release 1.0 at
+       6.768 us, in the first row.
+     - moderate
+     - No RTL change. A random run (tests/review) drives both copies
+       with legal traffic: frames with and without calibration, register
+       writes, dumps, read-out stalls and resets of 4.2 to 13.8 cycles at
+       any phase. It runs from a zero start with the gate checks, and from a
+       random start in which each copy draws its own registers and SRAM
+       words, where ``hist_data`` is compared while ``hist_valid`` is 1.
+     - tests/review on this release's RTL: PASS, 30 runs of 300,000 cycles,
+       1,871 packets, 824 rows with calibration and 1,616 resets. FAIL with
+       the enable above in both random-start runs.
+   * - 30
+     - The Interface still resets the gated registers by the fourth edge and
+       names only the correlator gate, while the specification's Reset
+       section resets every gated group with a reset at the third edge.
+     - minor
+     - The Interface's minimum reset pulse is restated to match.
+     - Interface, minimum reset pulse
+   * - 31
+     - In capture, ``scan_en`` falls after the last shift edge and must
+       reach the ``SCE`` pin of all 24 gates before the capture edge. No
+       mode times that change, because func holds ``scan_en`` at 0, shift
+       holds it at 1 and the top's flow takes it out of setup. A gate that
+       still sees 1 passes the capture edge, and its group captures whatever
+       its enable. This affects test only, never mission mode.
+     - minor
+     - The test program holds ``scan_en`` low for one shift period (50 ns)
+       before the capture edge, which the Test section is to state.
+     - not checked

@@ -223,13 +223,12 @@ Minimum reset pulse
 
 ``rst_n`` must be held low for at least 4 clock cycles. The registered
 copies take the reset at the first and second edges after ``rst_n`` falls,
-the logic at the third, and the correlator registers behind the clock gate
-by the fourth at the latest, so every register is reset while ``rst_n`` is
-still low. After ``rst_n`` rises, the synchroniser releases at the second
-edge and the copies at two more, so all logic leaves reset together at the
-fourth edge after ``rst_n`` rises. The clear then starts.
-The correlator clock gate is open while a lane is in reset, so its
-registers are reset too.
+and the logic at the third. A clock gate in front of registers with a
+reset has the reset register in its enable, so those registers take the
+reset at the third edge as well, and every register is reset while
+``rst_n`` is still low. After ``rst_n`` rises, the synchroniser releases at
+the second edge and the copies at two more, so all logic leaves reset
+together at the fourth edge after ``rst_n`` rises. The clear then starts.
 
 Where requests meet
 -------------------

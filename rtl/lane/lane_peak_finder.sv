@@ -102,8 +102,9 @@ module lane_peak_finder #(
     );
 
     // the copy frees the accumulators for the next pixel while this one is
-    // fitted, and shifts towards entry 0 after loading. Only the scan reads
-    // it, so the shift also runs on through the fit.
+    // fitted, and shifts towards entry 0 after loading. Only the SCAN state
+    // reads it, and after its 17 shifts every entry holds the same sum, so
+    // the shift may run on through the fit.
     always_ff @(posedge fit_clk) begin
         if (sums_valid) begin
             for (int unit = 0; unit < LAGS; unit++) begin
