@@ -15,6 +15,10 @@
 #                     (default 0.03; the top sets 0.01)
 # ECO_PORT_SKEW       a port register's clock may stand this far from the
 #                     port registers' mean arrival in ns (default 0, not checked)
+# ECO_REHANG_UM       a register further than this from its branch net's
+#                     driver moves to the nearest leaf (default 150; 0 moves none)
+# ECO_HOLD_CELL       delay cell put in front of the loads that hold repair
+#                     leaves under the margin (default none, not used)
 #
 # Hooks are sourced inside a procedure: state shared with the procedures
 # below lives in the eco namespace.
@@ -30,6 +34,8 @@ namespace eval ::eco {
     variable hold_trigger [expr {[info exists ::env(ECO_HOLD_TRIGGER)] ? $::env(ECO_HOLD_TRIGGER) : 0.0}]
     variable slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0.03}]
     variable port_skew [expr {[info exists ::env(ECO_PORT_SKEW)] ? $::env(ECO_PORT_SKEW) : 0.0}]
+    variable rehang_um [expr {[info exists ::env(ECO_REHANG_UM)] ? $::env(ECO_REHANG_UM) : 150}]
+    variable hold_cell [expr {[info exists ::env(ECO_HOLD_CELL)] ? $::env(ECO_HOLD_CELL) : ""}]
 }
 
 # The detailed routing stage does not apply the platform's list of cells
@@ -193,6 +199,44 @@ proc ::eco::trim_hold_cells {} {
     foreach name $names {
         replace_cell $name sky130_fd_sc_hd__buf_2
     }
+}
+
+# Hold repair leaves some endpoints short and makes no move on them
+# (RSZ-0064), such as a path from an input port whose delay counts from the
+# registers' mean clock arrival: in the lane's first run with clock gates,
+# the event registers stood 0.2 ns after the mean at ff and kept -0.06 ns.
+# Each net that feeds such endpoints gets one delay cell in front of them,
+# where setup has room for the cell's delay at ss. A round that still finds
+# them short adds another.
+proc ::eco::hold_delay_cells {} {
+    variable hold_margin
+    variable setup_margin
+    variable hold_cell
+    if {$hold_cell eq ""} {
+        return 0
+    }
+    sta::redirect_string_begin
+    report_checks -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1 -format end
+    set report [sta::redirect_string_end]
+    set loads [dict create]
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> endpoint slack]} continue
+        set iterm [find_iterm $endpoint]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $endpoint]]
+        if {$pin eq ""} continue
+        # the cell costs about 0.4 ns at ss
+        if {[get_property $pin slack_max] < $setup_margin + 0.5} continue
+        dict lappend loads [[$iterm getNet] getName] $pin
+    }
+    set added 0
+    dict for {net pins} $loads {
+        lassign [fresh_names eco_hold] buffer_name net_name
+        insert_buffer -load_pins $pins -buffer_cell $hold_cell -buffer_name $buffer_name -net_name $net_name
+        incr added
+    }
+    utl::info FLW 954 "eco: $added $hold_cell cells in front of hold endpoints that repair left under [format %.3f $hold_margin] ns"
+    return $added
 }
 
 # Pins over the slew or capacitance limit at any corner, read from the
@@ -1102,7 +1146,7 @@ proc ::eco::port_skew_repair {apply} {
         set master [[[$driver getInst] getMaster] getName]
         if {![string match sky130_fd_sc_hd__clkbuf_* $master] && ![string match sky130_fd_sc_hd__buf_* $master]} continue
         set arrival [pin_arrival [$driver getInst] [[$driver getMTerm] getName]]
-        lappend leaves [list $net [::rehang::center [$driver getInst]] $arrival]
+        lappend leaves [list $net [::rehang::center [$driver getInst]] $arrival [::rehang::domain $net]]
     }
     set moved 0
     foreach inst $off {
@@ -1110,9 +1154,10 @@ proc ::eco::port_skew_repair {apply} {
         set clock [$inst findITerm CLK]
         set best NULL
         set best_distance 1e18
+        set own_domain [::rehang::domain [$clock getNet]]
         foreach entry $leaves {
-            lassign $entry net center arrival
-            if {$net eq [$clock getNet]} continue
+            lassign $entry net center arrival domain
+            if {$net eq [$clock getNet] || $domain ne $own_domain} continue
             # the leaf's own wire adds a little, so aim inside the window
             if {abs($arrival - $mean) > $port_skew - 0.1} continue
             lassign $center lx ly
@@ -1156,7 +1201,9 @@ proc ::eco::round {index} {
     # to its nearest leaf buffer. Antenna diodes added after repair load
     # some nets beyond the slew limit: their drivers are upsized from the
     # extracted loads, and a net whose driver is at its largest is split.
-    ::rehang::registers 150
+    if {$::eco::rehang_um > 0} {
+        ::rehang::registers $::eco::rehang_um
+    }
     port_skew_repair 1
     lassign [size_drivers] stuck undriven
     split_nets [repeat_nets $stuck] $undriven
@@ -1175,6 +1222,7 @@ proc ::eco::round {index} {
         utl::warn FLW 945 "eco: setup repair stopped: $message"
     }
     repair_timing -hold -hold_margin $hold_margin -verbose
+    hold_delay_cells
     set changed {}
     foreach inst [$block getInsts] {
         if {![dict exists $before [$inst getName]]

@@ -26,6 +26,37 @@ proc ::rehang::is_clock_cell {inst} {
         || [string match sky130_fd_sc_hd__buf_* $name] || [string match sky130_fd_sc_hd__inv_* $name]}]
 }
 
+# the clock gate that a clock net descends from, or "" for the free clock;
+# a register moves only between nets of one gate
+proc ::rehang::domain {net} {
+    set hops 0
+    while {$net ne "NULL" && $hops < 64} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                break
+            }
+        }
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        if {[string match *dlclkp* [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set next NULL
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set next [$iterm getNet]
+                break
+            }
+        }
+        set net $next
+        incr hops
+    }
+    return ""
+}
+
 proc ::rehang::registers {max_um} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -44,7 +75,10 @@ proc ::rehang::registers {max_um} {
             set inst [$iterm getInst]
             set master [$inst getMaster]
             if {[$master getType] eq "CORE" && [$master isSequential]} {
-                lappend registers $iterm
+                # a clock gate is a branch of the tree, not a register
+                if {![string match *dlclkp* [$master getName]]} {
+                    lappend registers $iterm
+                }
             } elseif {[is_clock_cell $inst]} {
                 # clock buffers and the tree's dummy loads alike
                 if {![string match clkload* [$inst getName]]} {
@@ -64,9 +98,14 @@ proc ::rehang::registers {max_um} {
             lappend branches [list $net $driver $registers]
         }
     }
+    set leaf_domains {}
+    foreach leaf $leaves {
+        lappend leaf_domains [domain [[$leaf findITerm X] getNet]]
+    }
     set moved {}
     foreach branch $branches {
         lassign $branch net driver registers
+        set net_domain [domain $net]
         lassign [center [$driver getInst]] dx dy
         foreach iterm $registers {
             set inst [$iterm getInst]
@@ -75,7 +114,8 @@ proc ::rehang::registers {max_um} {
             if {$distance <= $max_um} continue
             set best NULL
             set best_distance 1e18
-            foreach leaf $leaves {
+            foreach leaf $leaves leaf_domain $leaf_domains {
+                if {$leaf_domain ne $net_domain} continue
                 lassign [center $leaf] lx ly
                 set d [expr {(abs($lx - $x) + abs($ly - $y)) / double($dbu)}]
                 if {$d < $best_distance} {
@@ -83,7 +123,7 @@ proc ::rehang::registers {max_um} {
                     set best_distance $d
                 }
             }
-            if {$best eq "NULL"} continue
+            if {$best eq "NULL" || $best_distance > $max_um} continue
             set leaf_net [[$best findITerm X] getNet]
             if {$leaf_net eq "NULL"} continue
             $iterm disconnect

@@ -61,7 +61,8 @@ export PLACE_DENSITY = 0.45
 # ns. The slew misses that antenna diodes add after routing (1,208 in top-20)
 # are the ECO stage's, which sizes drivers from the extracted loads.
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
-export PRE_DETAIL_PLACE_TCL = $(COMMON_FLOW)/padding.tcl
+# Legalisation puts each clock gate beside the registers of its enable.
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/supply.tcl
 
 # clock tree

@@ -187,3 +187,6 @@ dict for {key inst} $macros {
         $load setPlacementStatus PLACED
     }
 }
+
+# SRAM input drivers
+source [file join [file dirname [info script]] sram_drivers.tcl]

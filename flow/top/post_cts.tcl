@@ -1,3 +1,5 @@
+source $::env(COMMON_FLOW)/rehang.tcl
+
 # clock root buffer beside the pin
 # The tree builder puts the roots of the register and macro trees at their
 # centroids, 434 and 1251 um from the clk pin, and the port's own driver then
@@ -124,9 +126,11 @@ foreach iterm [$root_net getITerms] {
     $iterm disconnect
 }
 set branch_net [::trunk::chain clk_trunk $root_net [list [$root_box xMax] $trunk_y $branch_x $trunk_y] 1]
+set register_net [::trunk::buffer clk_registers $branch_net $branch_x $trunk_y]
 foreach iterm $roots {
-    $iterm connect $branch_net
+    $iterm connect $register_net
 }
+set roots [list [[$block findInst clk_registers] findITerm A]]
 
 # lane branches
 set side_heads {}
@@ -230,6 +234,63 @@ for {set pass 0} {$pass < 4} {incr pass} {
     puts "leaves: $changed resized"
 }
 
+# gated branches
+# Each clock gate hangs from a leaf of the tree, so the registers behind it
+# are clocked a gate and its own tree later than the free registers, or
+# earlier where its tree is shallow. A gate whose registers come more than
+# 0.1 ns early at ss gets clkbuf_8 stages in front of its clock pin, beside
+# it, until they come level.
+proc ::trunk::domain_means {} {
+    set sums {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {![string match sky130_fd_sc_hd__* [get_name [[$pin instance] cell]]]} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL"} continue
+        set domain [::rehang::domain [[$inst findITerm CLK] getNet]]
+        set arrival [get_property $pin arrival_max_rise]
+        if {[dict exists $sums $domain]} {
+            lassign [dict get $sums $domain] sum count
+            dict set sums $domain [list [expr {$sum + $arrival}] [expr {$count + 1}]]
+        } else {
+            dict set sums $domain [list $arrival 1]
+        }
+    }
+    set means {}
+    dict for {domain figures} $sums {
+        lassign $figures sum count
+        dict set means $domain [expr {$sum / $count}]
+    }
+    return $means
+}
+
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics -placement
+    set means [::trunk::domain_means]
+    if {![dict exists $means ""]} break
+    set free [dict get $means ""]
+    set added 0
+    dict for {domain mean} $means {
+        if {$domain eq "" || $mean >= $free - 0.1} continue
+        set gate [$block findInst $domain]
+        set clock [$gate findITerm CLK]
+        set name [format "clk_gate_delay_%d_%d" $round $added]
+        set buffer [odb::dbInst_create $block $gate_master $name]
+        set output [odb::dbNet_create $block $name]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect [$clock getNet]
+        [$buffer findITerm X] connect $output
+        $clock disconnect
+        $clock connect $output
+        lassign [$gate getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts [format "gates: %s at %.3f ns against %.3f, one stage more" $domain $mean $free]
+        incr added
+    }
+    if {$added == 0} break
+}
+
 # balance
 # A lane's registers are clocked its view's insertion delay after its pin.
 # Stages go in at the branch point, ahead of the register tree or of both
@@ -296,13 +357,15 @@ for {set round 0} {$round < 12} {incr round} {
 global_connect
 
 # SRAM clock pins: each gets a buffer of its own beside it, driven from the
-# net that feeds the nearest leaf buffer, so it switches with the registers
+# net that feeds the nearest leaf buffer of the free clock, so it switches
+# with the registers
 set block [ord::get_db_block]
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]]} continue
     set output [$inst findITerm X]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    if {[::rehang::domain [$output getNet]] ne ""} continue
     foreach load [[$output getNet] getITerms] {
         if {[[[$load getInst] getMaster] isSequential]} {
             lappend leaves $inst
@@ -348,7 +411,6 @@ foreach entry $::sram_clock_pins {
 }
 global_connect
 
-source $::env(COMMON_FLOW)/rehang.tcl
 ::rehang::registers 150
 
 detailed_placement

@@ -49,6 +49,7 @@ $(eval $(call top_restart,2_1_floorplan.odb,$(TOP_SETTINGS)/corners.mk $(TOP_SET
     $(foreach name,$(TOP_FLOORPLAN_TCL),$(TOP_ROOT)/flow/top/$(name).tcl) $(TOP_ROOT)/flow/common/scan.tcl \
     $(TOP_ROOT)/flow/common/rc.tcl $(TOP_ROOT)/flow/common/tapcell.tcl $(TOP_LANE_VIEWS)))
 $(eval $(call top_restart,3_1_place_gp_skip_io.odb,$(TOP_SETTINGS)/placement.mk $(TOP_ROOT)/flow/top/global_place.tcl \
+    $(TOP_ROOT)/flow/top/sram_drivers.tcl $(TOP_ROOT)/flow/top/detail_place.tcl $(TOP_ROOT)/flow/common/gates.tcl \
     $(TOP_ROOT)/flow/common/padding.tcl $(TOP_ROOT)/flow/common/supply.tcl))
 $(eval $(call top_restart,4_1_cts.odb,$(TOP_SETTINGS)/clock.mk $(TOP_ROOT)/flow/top/pre_cts.tcl \
     $(TOP_ROOT)/flow/top/post_cts.tcl $(TOP_ROOT)/flow/common/post_cts.tcl $(TOP_ROOT)/flow/common/rehang.tcl))
