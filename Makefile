@@ -44,16 +44,19 @@ $(eval $(call restart,2_1_floorplan.odb,$(LANE_SETTINGS)/corners.mk $(LANE_SETTI
     $(LANE_SDC) $(ROOT)/flow/lane/floorplan.tcl $(ROOT)/flow/lane/pins.tcl \
     $(ROOT)/flow/common/scan.tcl $(ROOT)/flow/common/rc.tcl))
 $(eval $(call restart,3_1_place_gp_skip_io.odb,$(LANE_SETTINGS)/placement.mk \
-    $(ROOT)/flow/lane/stitch.tcl $(ROOT)/flow/common/padding.tcl $(ROOT)/flow/common/supply.tcl))
+    $(ROOT)/flow/lane/stitch.tcl $(ROOT)/flow/lane/detail_place.tcl $(ROOT)/flow/common/gates.tcl \
+    $(ROOT)/flow/common/padding.tcl $(ROOT)/flow/common/supply.tcl))
 $(eval $(call restart,4_1_cts.odb,$(LANE_SETTINGS)/clock.mk $(ROOT)/flow/common/post_cts.tcl))
 $(eval $(call restart,5_1_grt.odb,$(LANE_SETTINGS)/routing.mk \
     $(ROOT)/flow/common/global_route.tcl $(ROOT)/flow/common/antenna.tcl))
+$(eval $(call restart,5_2_route.odb,$(LANE_SETTINGS)/eco.mk $(ROOT)/flow/common/eco.tcl \
+    $(ROOT)/flow/common/extract.tcl $(ROOT)/flow/common/rehang.tcl))
 
 LANE_SYNTH_STALE := $(LANE_RESULTS)/1_1_yosys_canonicalize.rtlil
 LANE_FLOORPLAN_STALE := $(LANE_SYNTH_STALE) $(LANE_RESULTS)/2_1_floorplan.odb
 LANE_PLACE_STALE := $(LANE_FLOORPLAN_STALE) $(LANE_RESULTS)/3_1_place_gp_skip_io.odb
 LANE_CTS_STALE := $(LANE_PLACE_STALE) $(LANE_RESULTS)/4_1_cts.odb
-LANE_ROUTE_STALE := $(LANE_CTS_STALE) $(LANE_RESULTS)/5_1_grt.odb
+LANE_ROUTE_STALE := $(LANE_CTS_STALE) $(LANE_RESULTS)/5_1_grt.odb $(LANE_RESULTS)/5_2_route.odb
 
 lane-synth: $(LANE_SYNTH_STALE)
 	$(LANE) synth

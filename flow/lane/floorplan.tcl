@@ -4,7 +4,8 @@ source $::env(COMMON_FLOW)/scan.tcl
 scan_replace_flops
 
 # Size a square outline from the cell area with scan flops in, at the
-# starting utilization. The side is a whole number of rows.
+# starting utilization, unless the configuration holds it. The side is a
+# whole number of rows.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -20,6 +21,9 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set margin $::env(CORE_MARGIN)
 set side [expr {ceil((sqrt($cell_area / $utilization) + 2 * $margin) / $row_height) * $row_height}]
+if {[info exists ::env(LANE_OUTLINE)]} {
+    set side $::env(LANE_OUTLINE)
+}
 set core_side [expr {$side - 2 * $margin}]
 
 set ::env(DIE_AREA) [list 0 0 $side $side]
