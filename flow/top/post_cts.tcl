@@ -168,6 +168,68 @@ foreach side {west east} {
 }
 global_connect
 
+# gated branches
+# Each clock gate hangs from a leaf of the tree, so the registers behind it
+# are clocked a gate and its own tree later than the free registers, or
+# earlier where its tree is shallow. A gate whose registers come more than
+# 0.1 ns early at ss gets clkbuf_8 stages in front of its clock pin, beside
+# it, until they come level. This runs again once the leaves are sized.
+proc ::trunk::domain_means {} {
+    set sums {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {![string match sky130_fd_sc_hd__* [get_name [[$pin instance] cell]]]} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL"} continue
+        set domain [::rehang::domain [[$inst findITerm CLK] getNet]]
+        set arrival [get_property $pin arrival_max_rise]
+        if {[dict exists $sums $domain]} {
+            lassign [dict get $sums $domain] sum count
+            dict set sums $domain [list [expr {$sum + $arrival}] [expr {$count + 1}]]
+        } else {
+            dict set sums $domain [list $arrival 1]
+        }
+    }
+    set means {}
+    dict for {domain figures} $sums {
+        lassign $figures sum count
+        dict set means $domain [expr {$sum / $count}]
+    }
+    return $means
+}
+
+proc ::trunk::level_gates {pass} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+    for {set round 0} {$round < 8} {incr round} {
+        estimate_parasitics -placement
+        set means [domain_means]
+        if {![dict exists $means ""]} return
+        set free [dict get $means ""]
+        set added 0
+        dict for {domain mean} $means {
+            if {$domain eq "" || $mean >= $free - 0.1} continue
+            set gate [$block findInst $domain]
+            set clock [$gate findITerm CLK]
+            set name [format "clk_gate_delay_%d_%d_%d" $pass $round $added]
+            set buffer [odb::dbInst_create $block $master $name]
+            set output [odb::dbNet_create $block $name]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect [$clock getNet]
+            [$buffer findITerm X] connect $output
+            $clock disconnect
+            $clock connect $output
+            lassign [$gate getLocation] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            puts [format "gates: %s at %.3f ns against %.3f, one stage more" $domain $mean $free]
+            incr added
+        }
+        if {$added == 0} return
+    }
+}
+
+::trunk::level_gates 0
+
 # leaf sizes
 # The tree builder gives every leaf the same buffer, while its clusters hold
 # from 2 to 33 registers and its branches differ in length. In trial w1 the
@@ -234,62 +296,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
     puts "leaves: $changed resized"
 }
 
-# gated branches
-# Each clock gate hangs from a leaf of the tree, so the registers behind it
-# are clocked a gate and its own tree later than the free registers, or
-# earlier where its tree is shallow. A gate whose registers come more than
-# 0.1 ns early at ss gets clkbuf_8 stages in front of its clock pin, beside
-# it, until they come level.
-proc ::trunk::domain_means {} {
-    set sums {}
-    foreach pin [all_registers -edge_triggered -clock_pins] {
-        if {![string match sky130_fd_sc_hd__* [get_name [[$pin instance] cell]]]} continue
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        if {$inst eq "NULL"} continue
-        set domain [::rehang::domain [[$inst findITerm CLK] getNet]]
-        set arrival [get_property $pin arrival_max_rise]
-        if {[dict exists $sums $domain]} {
-            lassign [dict get $sums $domain] sum count
-            dict set sums $domain [list [expr {$sum + $arrival}] [expr {$count + 1}]]
-        } else {
-            dict set sums $domain [list $arrival 1]
-        }
-    }
-    set means {}
-    dict for {domain figures} $sums {
-        lassign $figures sum count
-        dict set means $domain [expr {$sum / $count}]
-    }
-    return $means
-}
-
-set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
-for {set round 0} {$round < 8} {incr round} {
-    estimate_parasitics -placement
-    set means [::trunk::domain_means]
-    if {![dict exists $means ""]} break
-    set free [dict get $means ""]
-    set added 0
-    dict for {domain mean} $means {
-        if {$domain eq "" || $mean >= $free - 0.1} continue
-        set gate [$block findInst $domain]
-        set clock [$gate findITerm CLK]
-        set name [format "clk_gate_delay_%d_%d" $round $added]
-        set buffer [odb::dbInst_create $block $gate_master $name]
-        set output [odb::dbNet_create $block $name]
-        $output setSigType CLOCK
-        [$buffer findITerm A] connect [$clock getNet]
-        [$buffer findITerm X] connect $output
-        $clock disconnect
-        $clock connect $output
-        lassign [$gate getLocation] x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        puts [format "gates: %s at %.3f ns against %.3f, one stage more" $domain $mean $free]
-        incr added
-    }
-    if {$added == 0} break
-}
+::trunk::level_gates 1
 
 # balance
 # A lane's registers are clocked its view's insertion delay after its pin.
