@@ -404,21 +404,32 @@ falling edge, so the half cycle from the falling edge to the read data register
 depends on the SRAM clock pins being balanced with the top's registers. The
 constraints assume a 50% duty cycle.
 
-At the top, a ``clkbuf_16`` beside the west ``clk`` pin drives two trees.
-The register tree starts in the horizontal arm and ends on leaf buffers near
-the register groups. The macro tree starts at the die's centre and gives
-each lane's ``clk`` pin a leaf buffer of its own, and the tree builder
-balances it against the register tree with the lanes' own insertion delay
-taken from their timing views. The SRAM clock pins are taken off the macro
-tree before the tree is built, and each gets a buffer beside it that is fed
-from the net of the nearest register leaf, so the SRAMs switch with the
-registers that read them. In run top-27, with both trees extracted at ss,
-the top's registers are clocked 4.39 to 5.88 ns after the pin (mean 5.11
-ns), the lanes' registers 5.01 to 5.64 ns, and the SRAM clock pins 4.38 to
-5.80 ns. After routing, the clock's root net runs about 2,550 um to the
-macro tree's root, because it passes below the lower left bank. The ECO
-puts two repeaters on that branch and two matching stages on the branch
-to the register tree, so the two trees stay level.
+In a lane, the tree builder makes ``clkbuf_4`` leaves of up to ten registers
+within 40 um, ``clkbuf_8`` levels at most 300 um apart and a ``clkbuf_16``
+root, and balances each gated tree against the free one with delay buffers.
+
+At the top, a ``clkbuf_16`` beside the west ``clk`` pin drives a trunk of
+``clkbuf_16`` stages, at most 700 um apart, along the horizontal arm at the
+pin's height to a branch point in the middle of the cross. Three branches
+leave that point, each through a buffer of its own there. The register tree
+is built by the tree builder from ``clkbuf_8`` leaves of up to 32 registers
+within 100 um and ``clkbuf_16`` levels. The two lane branches run back along
+the arm to the channel between the lanes and the banks on their side, and
+split there into one branch up and one down the channel to each lane's
+``clk`` pin. Every net of the trunk and of the lane branches joins two points
+on one straight line or lies at one point, so no trunk goes round a macro
+and no stage has to balance a detour.
+
+After the tree is built, the top levels its branches at ss on placement
+parasitics. A clock gate whose registers come more than 0.1 ns before the
+free registers gets ``clkbuf_8`` stages in front of it. Each leaf buffer takes
+the clock buffer or delay cell that brings the mean arrival of its registers
+nearest the median over the leaves, within the clock pins' slew limit. Stages
+at the branch point then bring the lanes' mean register arrival, their pin's
+arrival plus the insertion delay of their timing view, level with the mean
+of the top's registers. The SRAM clock pins are held off the tree, and each
+gets a buffer beside it that is fed from the net of the nearest leaf of the
+free clock, so the SRAMs switch with the registers that read them.
 
 ``rst_n`` enters only the reset synchroniser. Its path is bounded by a maximum
 delay and has no hold check, because it is asynchronous to ``clk``.
@@ -578,7 +589,10 @@ margin of about 11.5 um on each side for the port buffers and pin access, the
 planned outline was 680 um. The first synthesis gave 14,325 cells before scan,
 and the outline was sized from the synthesized and scan cell area at 50%,
 which gives a square of 625.6 um, a whole number of 2.72 um rows (run
-lane-2). The lane routes on met1 to met4.
+lane-2). The clock gates of release 1.1 turn enable flops into plain ones and
+shrink the cell area, and the outline is held at 625.6 um, on which the top's
+floorplan and pin plans are built, so the starting utilization is about 49%.
+The lane routes on met1 to met4.
 
 A lane has 209 signal pins. The crossbar ports (``upd*``, ``rd``, ``rsp``,
 ``tpl``, ``ctl``, ``sts`` and the credits) lie on the south edge of the R0
