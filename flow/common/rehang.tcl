@@ -6,7 +6,8 @@
 # limit of 150 ps, while its neighbours sat on a leaf buffer 24 um away.
 # Each register whose clock pin is on a branch net and more than max_um
 # from the net's driver is moved to the output net of the nearest leaf
-# buffer, so it is clocked like its neighbours.
+# buffer of its own clock gate, if that lies within reach (max_um unless
+# given), so it is clocked like its neighbours.
 #
 # A leaf buffer drives registers and no other clock buffer; a branch net
 # drives at least one clock buffer. Returns the names of the moved
@@ -57,7 +58,10 @@ proc ::rehang::domain {net} {
     return ""
 }
 
-proc ::rehang::registers {max_um} {
+proc ::rehang::registers {max_um {reach ""}} {
+    if {$reach eq ""} {
+        set reach $max_um
+    }
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set leaves {}
@@ -123,7 +127,7 @@ proc ::rehang::registers {max_um} {
                     set best_distance $d
                 }
             }
-            if {$best eq "NULL" || $best_distance > $max_um} continue
+            if {$best eq "NULL" || $best_distance > $reach} continue
             set leaf_net [[$best findITerm X] getNet]
             if {$leaf_net eq "NULL"} continue
             $iterm disconnect

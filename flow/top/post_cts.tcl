@@ -168,6 +168,13 @@ foreach side {west east} {
 }
 global_connect
 
+# registers on branch nets
+# A register that the tree builder left on a branch net is clocked a level
+# or more before its neighbours on leaves: in trial g7 the earliest four
+# registers were such, 0.3 to 0.6 ns before the median. Each moves to the
+# nearest leaf of its own gate within 150 um.
+::rehang::registers 0 150
+
 # gated branches
 # Each clock gate hangs from a leaf of the tree, so the registers behind it
 # are clocked a gate and its own tree later than the free registers, or
@@ -418,7 +425,6 @@ foreach entry $::sram_clock_pins {
 }
 global_connect
 
-::rehang::registers 150
 
 detailed_placement
 
