@@ -727,7 +727,7 @@ placed within 50 um of its pins. The same applies to the skew map.
 Every address, mask, data and enable input of an SRAM has a buffer of its
 own, placed after global placement just outside the macro's halo at the
 pin, so that the pin sees a few microns of wire and its transition at ss
-stays well under the 0.40 ns that the SRAMs' characterisation assumes. The
+stays under 0.40 ns. The
 long wire moves to the buffer's input, which repair treats as any other
 net. Left to placement, the drivers stood up to 771 um from their pins in
 release 1.0 and the worst pin reached 0.736 ns at ss.
