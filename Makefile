@@ -46,7 +46,8 @@ $(eval $(call restart,2_1_floorplan.odb,$(LANE_SETTINGS)/corners.mk $(LANE_SETTI
 $(eval $(call restart,3_1_place_gp_skip_io.odb,$(LANE_SETTINGS)/placement.mk \
     $(ROOT)/flow/lane/stitch.tcl $(ROOT)/flow/lane/detail_place.tcl $(ROOT)/flow/common/gates.tcl \
     $(ROOT)/flow/common/padding.tcl $(ROOT)/flow/common/supply.tcl))
-$(eval $(call restart,4_1_cts.odb,$(LANE_SETTINGS)/clock.mk $(ROOT)/flow/common/post_cts.tcl))
+$(eval $(call restart,4_1_cts.odb,$(LANE_SETTINGS)/clock.mk $(ROOT)/flow/lane/post_cts.tcl \
+    $(ROOT)/flow/common/post_cts.tcl $(ROOT)/flow/common/rehang.tcl))
 $(eval $(call restart,5_1_grt.odb,$(LANE_SETTINGS)/routing.mk \
     $(ROOT)/flow/common/global_route.tcl $(ROOT)/flow/common/antenna.tcl))
 $(eval $(call restart,5_2_route.odb,$(LANE_SETTINGS)/eco.mk $(ROOT)/flow/common/eco.tcl \
