@@ -138,12 +138,37 @@ top-28   top     make signoff at     ab7b5dc        +0.125    0          +0.022 
                  clean checkout,
                  SIGNOFF PASS at
                  both levels
+top-29   top     clock tree trials   ab7b5dc        +0.089    0          not run     0 (first   not run     4,706,769
+                 on 1.0's placement                 (GR)                             pass)
+                 at 4 threads,
+                 global route
+top-30   top     clock tree trials   5bc3c98        -0.138    not read   not run     151        not run     4,706,769
+                 on the gated RTL,                  (GR, old
+                 global route                       lane views)
+lane-6   lane    GDS, sign-off       ce1cd66        not read  not read   not read    0          stale lyt   384,598
+                 with a stale                                                                   in build
+                 layer map, FAIL
+lane-7   lane    GDS, SIGNOFF FAIL   ce1cd66        +0.204    0          +0.039      0          0           391,375
+                 (clocks, record)
+lane-8   lane    make signoff at     5bc3c98        +0.207    0          +0.034      0          0           391,375
+                 1664698, SIGNOFF
+                 FAIL (one clock
+                 pin 1.09 ps over
+                 at tt, record)
+lane-9   lane    lane-8 from the     5bc3c98        +0.132    0          +0.064      0          0           391,375
+                 tree with 1b6e3ea,
+                 SIGNOFF FAIL
+                 (record only)
 =======  ======  ==================  =============  ========  =========  ==========  =========  ==========  ==============
 
 (*) lane-1 ran on the lane RTL as it stood just before that commit; lane-2
 on the committed RTL.
 
-Records: lane-1 to lane-5 in lane.rst, top-1 to top-28 in top.rst. Pictures:
+Records: lane-1 to lane-5 in lane.rst, top-1 to top-28 in top.rst, top-29,
+top-30, lane-6 and lane-7 in clock_1_1.rst, lane-8 and lane-9 in
+release_1_1.rst. Release 1.0's baseline figures are in baseline_1_0.rst, its
+SRAM read margins in sram_read_1_0.rst and the calibration-frame power in
+power_calibration.rst. Pictures:
 lane_place.png (lane-3, placed), lane_final.png (lane-4, routed metals),
 top_place.png (top-10, placed), top_congestion.png (top-5, gcells that
 overflowed in global routing, in red), top9_congestion.png and

@@ -5,18 +5,18 @@ dtof_lane,bench_cycles,17076
 dtof_lane,bench_events_per_kcycle,1782
 dtof_lane,bench_one_lane_events_per_kcycle,997
 dtof_lane,bench_same_bin_events_per_kcycle,1018
-dtof_lane,cell_area_um2,205741
+dtof_lane,cell_area_um2,198123
 dtof_lane,core_area_um2,385119
 dtof_lane,die_area_um2,391375
 dtof_lane,excepted_endpoints,0
 dtof_lane,exceptions,2
-dtof_lane,hold_slack_ns,0.004552
+dtof_lane,hold_slack_ns,0.063859
 dtof_lane,period_ns,12
-dtof_lane,power_mw,15.7398
-dtof_lane,setup_slack_ns,0.137117
-dtof_lane,synth_cells,24785
-dtof_lane,timed_endpoints,15414
-dtof_lane,wire_length_um,583058
+dtof_lane,power_mw,4.2314
+dtof_lane,setup_slack_ns,0.132022
+dtof_lane,synth_cells,24988
+dtof_lane,timed_endpoints,14676
+dtof_lane,wire_length_um,583288
 dtof_top,bench_bin_pair_events_per_kcycle,1019
 dtof_top,bench_calibration_cycles_per_row,588
 dtof_top,bench_cycles,17076
