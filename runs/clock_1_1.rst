@@ -103,3 +103,15 @@ that their input delay counts from, and the ECO stage put 13
 workload at tt is 4.24 mW (lane-5: 15.74), of which 1.57 mW is clock. The
 ECO stage now moves port registers beyond 0.25 ns of the mean and repairs
 clock pins to 0.21 ns at ss.
+
+runs/top30_clocks.png shows trial g8's tree (``make top-clock-image`` on
+its database): each clock net as straight lines from its driver to its
+loads, the trunk and lane branches in red, the register tree in blue, the
+registers themselves left out. g8 is the flow at commit 689aebf on the
+placement with SRAM drivers and placed gates, with release 1.0's lane
+views. The red line from the branch point back along the arm ends at the
+tree builder's own delay chain, which it puts beside the clk pin to level
+its gated and free trees. Moving that chain to the branch point (trial
+g9) cut the registers' mean arrival at ss from 5.49 to 4.84 ns, but the
+gated trees then came late rather than early, which the levelling step
+does not correct, and the spread rose to 0.965 ns, so it was not kept.

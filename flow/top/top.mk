@@ -15,7 +15,7 @@ TOP_SRAM_VIEWS := $(foreach sram,$(TOP_SRAMS),$(TOP_WORK)/views/$(sram).lef $(TO
 TOP_LANE_VIEWS := $(TOP_ROOT)/build/flow/lane/results/sky130hd/dtof_lane/base/dtof_lane.lef \
                   $(foreach corner,slow fast typical,$(TOP_ROOT)/build/views/dtof_lane_$(corner).lib)
 
-.PHONY: top-views top-synth top-floorplan top-place top-check top-early top-image \
+.PHONY: top-views top-synth top-floorplan top-place top-check top-early top-image top-clock-image \
         top-cts top-route top-finish top-eco-again
 
 $(TOP_SRAM_VIEWS) &: $(TOP_ROOT)/flow/top/sram_views.tcl
@@ -108,3 +108,11 @@ top-finish: top-views $(TOP_ROUTE_STALE)
 top-eco-again:
 	$(TOP) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_run.tcl RUN_LOG_NAME_STEM=eco_again
 	$(TOP) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# the clock nets of a database as straight driver-to-load segments
+# (CLOCK_ODB, default the tree stage's) into CLOCK_PNG
+CLOCK_ODB ?= $(TOP_RESULTS)/4_cts.odb
+CLOCK_PNG ?= $(TOP_WORK)/clocks.png
+top-clock-image:
+	IMAGE_ODB=$(CLOCK_ODB) IMAGE_DUMP=$(TOP_WORK)/clocks.txt openroad -no_init -exit $(TOP_ROOT)/flow/top/clock_dump.tcl
+	QT_QPA_PLATFORM=offscreen klayout -b -r $(TOP_ROOT)/flow/top/clock_image.py -rd dump=$(TOP_WORK)/clocks.txt -rd png=$(CLOCK_PNG)
