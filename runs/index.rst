@@ -159,13 +159,18 @@ lane-9   lane    lane-8 from the     5bc3c98        +0.132    0          +0.064 
                  tree with 1b6e3ea,
                  SIGNOFF FAIL
                  (record only)
+top-31   top     make signoff at     5bc3c98        +0.110    0          not run     0          1 after    4,706,769
+                 1664698; second                    (GR)                             first
+                 detailed routing                                                    routing
+                 stuck at 3 shorts,
+                 no verdict
 =======  ======  ==================  =============  ========  =========  ==========  =========  ==========  ==============
 
 (*) lane-1 ran on the lane RTL as it stood just before that commit; lane-2
 on the committed RTL.
 
 Records: lane-1 to lane-5 in lane.rst, top-1 to top-28 in top.rst, top-29,
-top-30, lane-6 and lane-7 in clock_1_1.rst, lane-8 and lane-9 in
+top-30, lane-6 and lane-7 in clock_1_1.rst, lane-8, lane-9 and top-31 in
 release_1_1.rst. Release 1.0's baseline figures are in baseline_1_0.rst, its
 SRAM read margins in sram_read_1_0.rst and the calibration-frame power in
 power_calibration.rst. Pictures:

@@ -46,4 +46,38 @@ clock power (mW)                    7.32       1.57       1.56
 cell area (um2)                     205,741    198,014    198,123
 ==================================  =========  =========  =========
 
-The top of this run (top-31) was built on lane-8's views.
+
+top-31
+------
+
+The top of the same run, built on lane-8's views, placed its 272 SRAM
+input buffers (worst pin at ss 0.117 ns on placement parasitics) and moved
+its eight clock gates beside their enables. At the tree stage the lanes'
+branches took four levelling stages, and the lanes' mean register arrival
+at ss stood 0.05 ns before the top registers' (5.68 against 5.73 ns).
+Global routing ended with no overflow in its final report (top-28: 53
+gcells) and +0.110 ns of setup.
+
+Detailed routing took 25 minutes to one violation, and its antenna check
+found 150 nets, whose repair sent the router into a second pass that was
+still at three violations after 53 iterations, more than an hour later,
+when this record was written:
+
+::
+
+    violation type: Short
+        srcs: net:net14168 net:VDD
+        bbox = (1034.2000, 907.6800) - (1035.8000, 909.2800) on Layer met5
+    violation type: Short
+        srcs: net:g_bank\[1\].u_pipeline/s3_hit_newest net:g_bank\[1\].u_pipeline/net13590
+        bbox = (1329.1000, 907.5600) - (1329.2400, 907.7000) on Layer met1
+
+net14168 is a scan net from a ``buf_16`` that slew repair placed just
+below bank 0's south edge (1031.8, 900.3 um) to a command register beyond
+the bank's north-east corner (1178.1, 1289.3 um). Its route climbs to met5
+next to the VDD strap along that edge. The met1 short lies at bank 1's
+south-west corner, where the SRAM input buffers and the bank pipeline's
+cells meet. The run had no verdict when the session ended; it is not a
+result. Keeping repair buffers and long nets out of the rows along the
+banks' edges, or starting such nets on the other side of the strap, is
+the next step.
