@@ -77,7 +77,7 @@ below bank 0's south edge (1031.8, 900.3 um) to a command register beyond
 the bank's north-east corner (1178.1, 1289.3 um). Its route climbs to met5
 next to the VDD strap along that edge. The met1 short lies at bank 1's
 south-west corner, where the SRAM input buffers and the bank pipeline's
-cells meet. The run had no verdict when the session ended; it is not a
+cells meet. The run had no verdict when this record was written; it is not a
 result. Keeping repair buffers and long nets out of the rows along the
 banks' edges, or starting such nets on the other side of the strap, is
 the next step.
