@@ -115,3 +115,8 @@ its gated and free trees. Moving that chain to the branch point (trial
 g9) cut the registers' mean arrival at ss from 5.49 to 4.84 ns, but the
 gated trees then came late rather than early, which the levelling step
 does not correct, and the spread rose to 0.965 ns, so it was not kept.
+
+Trial g10 sized the leaves towards the 75th percentile of their mean
+arrivals instead of the median, to slow the early free leaves towards the
+late gated ones. The spread rose to 0.825 ns (g8, repeated as g8b with the
+same figures: 0.654 ns), so the median stays.
