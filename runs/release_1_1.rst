@@ -77,7 +77,30 @@ below bank 0's south edge (1031.8, 900.3 um) to a command register beyond
 the bank's north-east corner (1178.1, 1289.3 um). Its route climbs to met5
 next to the VDD strap along that edge. The met1 short lies at bank 1's
 south-west corner, where the SRAM input buffers and the bank pipeline's
-cells meet. The run had no verdict when this record was written; it is not a
-result. Keeping repair buffers and long nets out of the rows along the
-banks' edges, or starting such nets on the other side of the strap, is
-the next step.
+cells meet. The run had no verdict; it is not a result, and it was
+stopped at the end of that session.
+
+Cause. The first pass was rerun alone from top-31's global routing (20
+iterations on 8 threads, experiment drt1). Its remaining violations put
+net14168 inside bank 0 on met4 (1033.0 to 1034.4 um, 908.0 to 910.1 um)
+and a skew control net (``u_skew_control/net10900``) inside bank 1 on met2
+and met3 along x = 1384.3 um, up to 30 um past the bank's edge, both
+shorting the macros' own shapes. The guides of net14168 run 65 um into
+bank 0 on met4. The SRAMs' views block met1 and met2 whole, but met3 and
+met4 only in 59 and 136 rectangles with gaps between them, and global
+routing counted those gaps as capacity: each bank had 35 to 43 nets with
+guides on met4 inside it (a 7 um margin from its edges left out), and a
+few on met1 to met3. The antenna count after the first pass (150 nets) is
+not the fault: top-28 found 170 at the same point and converged in four
+rounds.
+
+Fix. Commit 2f09451 set a region adjustment of global routing's capacity
+on met1 to met4 over each SRAM less a 10 um band at its edges. On top-31's
+tree it changed neither the resources nor the usage of any layer in the
+first pass (trial grtest), and a whole global routing stage with it (trial
+e2) repeated top-31's antenna counts exactly. Commit
+402ab31 replaces it by routing obstructions on met3 and met4 over the same
+areas, which both routers honour; on the same tree the first pass's usage
+of met4 fell from 27,305 to 23,612 tracks and of met3 from 68,251 to
+65,911, and met1 and met2 took the difference. Runs from 2f09451 were
+stopped before global routing.
