@@ -1,3 +1,6 @@
+source [file join [file dirname [info script]] crossings.tcl]
+::reroute_macro_crossings
+
 # A 30% margin on the ratio leaves room for the wires that detailed routing
 # lengthens, since every later repair costs another detailed route. The
 # diodes' incremental routing may keep a small remainder of overflow for
@@ -5,3 +8,6 @@
 repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+# diodes are routed incrementally too
+::reroute_macro_crossings

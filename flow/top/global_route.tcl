@@ -15,29 +15,6 @@ set_global_routing_layer_adjustment met5 0.0
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# No signal crosses an SRAM below met5. The SRAMs' views block met1 and met2
-# whole but met3 and met4 only in rectangles with gaps between them, and
-# global routing counted the gaps as capacity: about 40 nets a bank had
-# guides inside a bank on met4 (run top-31, a scan net 65 um into bank 0),
-# and in detailed routing such routes met the macro's own shapes and the
-# met5 strap along its edge, where three shorts stayed for 50 iterations.
-# Each SRAM less a 10 um band, where its pins are reached on met4, gets a
-# routing obstruction on met3 and met4, which both routers honour; a region
-# adjustment of global routing's capacity there changed nothing (trial
-# grtest). Those nets take the channels or met5.
-source [file join [file dirname [info script]] plan.tcl]
-set sram_band [plan::dbu 10.0]
-set tech [[ord::get_db] getTech]
-dict for {key inst} [plan::find_macros] {
-    if {[string match u_lane* $key]} continue
-    set box [$inst getBBox]
-    foreach layer {met3 met4} {
-        odb::dbObstruction_create [ord::get_db_block] [$tech findLayer $layer] \
-            [expr {[$box xMin] + $sram_band}] [expr {[$box yMin] + $sram_band}] \
-            [expr {[$box xMax] - $sram_band}] [expr {[$box yMax] - $sram_band}]
-    }
-}
-
 # The first pass must end with no overflow, but the incremental passes
 # after repair stop the stage on any overflow at all: after timing repair,
 # four gcells over by one ended run top-8 (GRT-0232). Those passes may keep
