@@ -1,14 +1,13 @@
 # Nets routed through a macro. Timing repair after the first pass of global
 # routing adds buffers whose nets are routed incrementally with leave to
-# overflow, and some of those routes ran through a bank below met5: in run
-# top-31 a scan net ran 65 um into bank 0 on met4, and 17 nets in all had
-# guides more than 10 um inside a bank. Detailed routing cannot follow such
-# a guide past the macro's shapes; it climbed to met5 beside the power strap
-# at the bank's edge and held the short through every iteration, with or
-# without routing obstructions over the banks (top-31, trial e3); such
-# obstructions left global routing unchanged. Each
-# such net is routed again, with the rest of the design's routes in place,
-# until none is left or three rounds have passed.
+# overflow. In run top-32 the congestion report after the repairs listed
+# 345 gcells over, 169 of them inside the banks, where a bank has no
+# capacity below met5: 19 nets had guides more than 10 um inside a bank.
+# met5 cannot take them either, since its power
+# straps cross every bank 13.6 um apart, so detailed routing climbed to
+# met5 at the bank's edge and held a short with a strap through every
+# iteration (top-31, top-32, trial e3). Rerouting only those nets, with the
+# rest in place, chose the same paths (trial e4). This file names them.
 
 # the nets whose guides below met5 reach more than band_um inside a macro
 proc ::macro_crossings {band_um} {
@@ -39,31 +38,15 @@ proc ::macro_crossings {band_um} {
     return $found
 }
 
-proc ::reroute_macro_crossings {} {
-    set block [ord::get_db_block]
-    for {set round 1} {$round <= 3} {incr round} {
-        set crossings [::macro_crossings 10.0]
-        if {![dict size $crossings]} {
-            utl::info FLW 991 "macro crossings: none"
-            return
-        }
-        dict for {name macros} $crossings {
-            utl::info FLW 992 "macro crossings, round $round: $name through [join [dict keys $macros] {, }]"
-        }
-        # a net is routed again once one of its pins is reconnected
-        global_route -start_incremental
-        dict for {name macros} $crossings {
-            set net [$block findNet $name]
-            set iterm [lindex [$net getITerms] 0]
-            $iterm disconnect
-            $iterm connect $net
-        }
-        global_route -end_incremental
+proc ::report_macro_crossings {} {
+    set crossings [::macro_crossings 10.0]
+    dict for {name macros} $crossings {
+        utl::info FLW 992 "macro crossing: $name through [join [dict keys $macros] {, }]"
     }
-    set left [::macro_crossings 10.0]
-    if {[dict size $left]} {
-        utl::warn FLW 993 "macro crossings: [dict size $left] nets still routed through a macro: [join [dict keys $left] {, }]"
+    if {[dict size $crossings]} {
+        utl::warn FLW 993 "macro crossings: [dict size $crossings] nets routed through a macro below the top layer"
     } else {
         utl::info FLW 991 "macro crossings: none"
     }
+    return [dict size $crossings]
 }
