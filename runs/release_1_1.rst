@@ -104,3 +104,42 @@ areas, which both routers honour; on the same tree the first pass's usage
 of met4 fell from 27,305 to 23,612 tracks and of met3 from 68,251 to
 65,911, and met1 and met2 took the difference. Runs from 2f09451 were
 stopped before global routing.
+
+top-32
+------
+
+``make signoff`` from a clean checkout of commit 402ab31 (the routing
+obstructions) with ``build/`` empty, on 8 threads. It built the lane,
+and the top placed, built its tree and routed globally; the lane was not
+signed off in this run. At the tree stage the post-tree steps moved nine
+registers off branch nets, added eleven stages before early clock gates,
+and the last balance stage put the lanes' mean register arrival at ss
+0.12 ns after the top registers' (5.80 against 5.68 ns).
+
+Global routing ended its first pass with no overflow, but after its
+repairs it held -0.238 ns of setup. The worst path runs from the reset
+register ``u_reset/top_rst_n`` to the enable of bank 0's table gate
+through twelve wire buffers of one net of bank 0's pipeline, whose global
+route went from (626, 892) um down below the lower banks, east to x = 2394 um
+and back to (1371, 892) um: a detour round the congested horizontal arm,
+which the repair then buffered along its length.
+
+19 nets had guides more than 10 um inside a bank after the repairs. The
+first detailed routing pass ended after 53 iterations with four shorts,
+all of them met5 via pads of three such nets on the power straps at the
+banks' edges (bank 0 at y = 907.7 and 921.3 um, bank 2 at y = 703.7 um):
+with the obstructions, detailed routing left the guides and climbed to
+met5, which cannot cross a bank either, since its straps run across the
+whole die 13.6 um apart. The run was stopped in its second pass.
+
+Trial e4 took top-32's tree and ran global routing with a step that routed
+the 19 nets again, incrementally, with the rest in place, three times: the
+same 19 nets kept the same guides, and its antenna counts equalled
+top-32's. Its detailed routing, without the obstructions, stood at 53
+violations after 27 iterations, nearly all on the same three nets inside
+the banks, and was stopped.
+
+Commit 8b0ef9b drops the obstructions and the partial reroute, and runs
+global routing whole once more after the repairs, with the first pass's
+settings, before antenna repair; the hook names any net still routed
+through a macro.
