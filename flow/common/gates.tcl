@@ -6,6 +6,11 @@
 
 namespace eval ::gates {
     variable depth 4
+    # centroid: the middle of the enable registers; nearest: the enable
+    # register nearest to the placer's location (set by the top)
+    if {![info exists ::gates::target]} {
+        variable target centroid
+    }
 }
 
 # the instance that drives a net, or NULL at a port
@@ -89,16 +94,31 @@ foreach gate [$block getInsts] {
         continue
     }
 
-    # target at the registers' centroid
+    # target at the registers' centroid, or at the enable register nearest
+    # to the placer's location. At the top the centroid took bank 0's table
+    # gate 871 um away, to a point between its own bank's register and the
+    # chip-wide reset and load registers, and stretched the reset's path
+    # into its enable to -0.238 ns at global routing (run top-32).
+    lassign [::gates::center $gate] gate_x gate_y
     set x 0
     set y 0
+    set nearest ""
     foreach register $registers {
         lassign [::gates::center $register] register_x register_y
         incr x $register_x
         incr y $register_y
+        set d [expr {abs($register_x - $gate_x) + abs($register_y - $gate_y)}]
+        if {$nearest eq "" || $d < [lindex $nearest 0]} {
+            set nearest [list $d $register_x $register_y [$register getName]]
+        }
     }
-    set x [expr {$x / [llength $registers]}]
-    set y [expr {$y / [llength $registers]}]
+    if {$::gates::target eq "nearest"} {
+        lassign $nearest - x y
+        set registers [list [[ord::get_db_block] findInst [lindex $nearest 3]]]
+    } else {
+        set x [expr {$x / [llength $registers]}]
+        set y [expr {$y / [llength $registers]}]
+    }
 
     lassign [::gates::center $gate] old_x old_y
     set carried {}
