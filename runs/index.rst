@@ -164,14 +164,20 @@ top-31   top     make signoff at     5bc3c98        +0.110    0          not run
                  detailed routing                                                    routing
                  stuck at 3 shorts,
                  no verdict
+top-32   top     make signoff at     5bc3c98        -0.238    not read   not run     0 (first   4 shorts    4,706,769
+                 402ab31; first                     (GR)                  pass)      after first
+                 detailed routing                                                    routing
+                 held 4 shorts on
+                 nets through the
+                 banks, stopped
 =======  ======  ==================  =============  ========  =========  ==========  =========  ==========  ==============
 
 (*) lane-1 ran on the lane RTL as it stood just before that commit; lane-2
 on the committed RTL.
 
 Records: lane-1 to lane-5 in lane.rst, top-1 to top-28 in top.rst, top-29,
-top-30, lane-6 and lane-7 in clock_1_1.rst, lane-8, lane-9 and top-31 in
-release_1_1.rst. Release 1.0's baseline figures are in baseline_1_0.rst, its
+top-30, lane-6 and lane-7 in clock_1_1.rst, lane-8, lane-9, top-31 and
+top-32 with the trials drt1, grtest and e2 to e4 in release_1_1.rst. Release 1.0's baseline figures are in baseline_1_0.rst, its
 SRAM read margins in sram_read_1_0.rst and the calibration-frame power in
 power_calibration.rst. Pictures:
 lane_place.png (lane-3, placed), lane_final.png (lane-4, routed metals),
