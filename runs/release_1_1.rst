@@ -143,3 +143,31 @@ Commit 8b0ef9b drops the obstructions and the partial reroute, and runs
 global routing whole once more after the repairs, with the first pass's
 settings, before antenna repair; the hook names any net still routed
 through a macro.
+
+Trial e5 and trial e6
+---------------------
+
+Trial e5 was ``make signoff`` in a clone of commit 8b0ef9b whose
+``build/`` held top-32's stages up to the tree, so that global routing and
+everything after it ran on 8 threads as in a clean run. It was stopped
+during its first global routing pass, to give its cores to trial e6: e6
+covers the same routing change, and e5 would still have carried top-32's
+-0.238 ns path.
+
+Trial e6 took top-32's floorplan through the flow's ``route`` target on 8
+threads with commit 36af3ca, which adds to 8b0ef9b one placement change:
+each top clock gate goes beside the enable register nearest to where the
+placer put it, instead of the centroid of its enable registers, which took
+bank 0's table gate 871 um away in top-32. The moves fell to 18 to 537 um
+(bank 0's table gate) against 98 to 871 um in top-32. At the tree stage
+the lanes' mean arrival at ss stood 0.05 ns before the top registers'
+(5.59 against 5.64 ns).
+
+Global routing after its repairs held -1.622 ns, worse than top-32. The
+worst paths run from the reset synchroniser to ``cmd_ready`` and
+``hist_valid``: a ``buf_16`` drives 0.71 pF of wire, 3.23 ns of
+transition at its load after the repairs, and the register
+tree's leaf of the synchroniser sits behind 0.65 pF (1.26 ns). Both are
+global routes that detour far from their pins. Whether the gate moves
+caused these detours was not established. Before the second whole pass,
+7 nets ran through a bank (top-32: 19).
