@@ -170,4 +170,10 @@ transition at its load after the repairs, and the register
 tree's leaf of the synchroniser sits behind 0.65 pF (1.26 ns). Both are
 global routes that detour far from their pins. Whether the gate moves
 caused these detours was not established. Before the second whole pass,
-7 nets ran through a bank (top-32: 19).
+7 nets ran through a bank (top-32: 19); after it, and after antenna
+repair, 6, and its congestion report listed 106 gcells over, 41 inside the
+banks. The second pass took 29 minutes, so commit c2733ee drops it and
+keeps the report of such nets.
+
+Detailed routing of trial e6 reached no violation at its 21st iteration of
+the first pass, with the 6 nets through the banks routed.
