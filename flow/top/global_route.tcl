@@ -5,12 +5,18 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # lane. A gcell holds only two met5 tracks, and any adjustment there rounds
 # a whole track away, so met5 keeps all of its tracks. With 0.45 and 0.35 on
 # met1 and met2 and 0.1 above, the gaps beside the lanes' inner corners and
-# the middle of the cross overflowed by 1,329; these values left 238 on the
-# same placement (run top-7).
-set_global_routing_layer_adjustment met1 0.30
-set_global_routing_layer_adjustment met2 0.20
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.05
+# the middle of the cross overflowed by 1,329, and 0.30, 0.20 and 0.05 left
+# 238 on the same placement (run top-7). With those values the repairs'
+# incremental routing of release 1.1 left up to 345 gcells over and nets
+# through the banks, which detailed routing could not route (top-32), and
+# long detours round the horizontal arm (-1.622 ns, trial e6). On trial
+# e6's placement the values below left 5 gcells over in the congestion
+# report after the repairs, no
+# net through a bank and +0.157 ns (trial e7).
+set_global_routing_layer_adjustment met1 0.25
+set_global_routing_layer_adjustment met2 0.10
+set_global_routing_layer_adjustment met3 0.0
+set_global_routing_layer_adjustment met4 0.0
 set_global_routing_layer_adjustment met5 0.0
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
