@@ -11,8 +11,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # through the banks, which detailed routing could not route (top-32), and
 # long detours round the horizontal arm (-1.622 ns, trial e6). On trial
 # e6's placement the values below left 5 gcells over in the congestion
-# report after the repairs, no
-# net through a bank and +0.157 ns (trial e7).
+# report after the repairs, no net through a bank and +0.157 ns (trial e7).
 set_global_routing_layer_adjustment met1 0.25
 set_global_routing_layer_adjustment met2 0.10
 set_global_routing_layer_adjustment met3 0.0
