@@ -177,3 +177,17 @@ keeps the report of such nets.
 
 Detailed routing of trial e6 reached no violation at its 21st iteration of
 the first pass, with the 6 nets through the banks routed.
+After antenna repair (155 nets, 480 diodes) its second pass reached no
+violation at its 17th iteration. The trial was stopped at the start of the
+ECO stage, for trial e7.
+
+Trial e7
+--------
+
+Trial e7 ran global routing alone on trial e6's tree with less capacity
+held back on the lower layers: 0.25, 0.10, 0 and 0 on met1 to met4 instead
+of 0.30, 0.20, 0.05 and 0.05, and without the second whole pass. The
+first pass ended with no overflow, the congestion report after the
+repairs listed 5 gcells over (trial e6: 135), no net ran through a bank
+before or after antenna repair (e6: 7 and 6), and setup at global routing
+was +0.157 ns (e6: -1.622 ns). Commit 1a77842 takes these values.
