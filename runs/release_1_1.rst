@@ -199,3 +199,11 @@ and the second and third passes each ended with no violation, at the 14th
 and 7th iterations, as top-28's rounds did. e7 is a trial on the committed
 settings, not a run of the flow from a clean checkout: its placement and
 tree are trial e6's, and its global routing ran on 6 threads.
+
+Its ECO stage read, on the routed database extracted with both corners,
+setup -0.408 ns, hold +0.035 ns, 1,221 slew and 5 capacitance pins over
+(the diodes load many nets), and its first round upsized 133 drivers and
+added 60 cells. The trial was at its first round's detailed routing when
+this record was written, and has no verdict. In top-28 the same stage
+closed 1.0's top, but -0.408 ns is more than any round of the runs before
+had to recover.
