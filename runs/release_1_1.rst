@@ -204,6 +204,4 @@ Its ECO stage read, on the routed database extracted with both corners,
 setup -0.408 ns, hold +0.035 ns, 1,221 slew and 5 capacitance pins over
 (the diodes load many nets), and its first round upsized 133 drivers and
 added 60 cells. The trial was at its first round's detailed routing when
-this record was written, and has no verdict. In top-28 the same stage
-closed 1.0's top, but -0.408 ns is more than any round of the runs before
-had to recover.
+this record was written, and has no verdict.
