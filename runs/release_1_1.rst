@@ -194,9 +194,9 @@ was +0.157 ns (e6: -1.622 ns). Commit 1a77842 takes these values.
 
 Its detailed routing (``do-5_2_route`` on 8 threads, with the ECO stage)
 reached no violation in its first pass at the 22nd iteration. Antenna
-repair then took three rounds (179, 39 and 7 nets, 525, 99 and 33 diodes),
-and the second and third passes each ended with no violation, at the 14th
-and 7th iterations, as top-28's rounds did. e7 is a trial on the committed
+repair then took five rounds (179, 39, 7, 2 and 1 nets; 525, 99, 33, 22
+and 11 diodes), and each pass after them ended with no violation, as
+top-28's rounds did. e7 is a trial on the committed
 settings, not a run of the flow from a clean checkout: its placement and
 tree are trial e6's, and its global routing ran on 6 threads.
 
