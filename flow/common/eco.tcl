@@ -1181,6 +1181,44 @@ proc ::eco::port_skew_repair {apply} {
     return [expr {[llength $off] - $moved}]
 }
 
+# repair_antennas routes the diodes' nets again incrementally. While any
+# gcell of the design is over capacity, it marks every guide of those nets
+# congested, pin access included, and detailed routing then refuses the
+# whole design (DRT-0352). The ECO's own reroute, with -allow_congestion,
+# leaves the same overflow unmarked. Seen in run top-33's first round: 22
+# diodes on 19 nets, whose marked guides lay far apart. The guides stay as
+# global routing drew them, only without the mark; detailed routing and
+# sign-off's DRC judge the routes.
+proc ::eco::unmark_congested_guides {} {
+    set nets 0
+    foreach net [[ord::get_db_block] getNets] {
+        set marked {}
+        foreach guide [$net getGuides] {
+            if {[$guide isCongested]} {
+                lappend marked $guide
+            }
+        }
+        if {$marked eq {}} {
+            continue
+        }
+        foreach guide $marked {
+            set layer [$guide getLayer]
+            set via [$guide getViaLayer]
+            set box [$guide getBox]
+            set term [$guide isConnectedToTerm]
+            set jumper [$guide isJumper]
+            odb::dbGuide_destroy $guide
+            set guide [odb::dbGuide_create $net $layer $via $box 0]
+            $guide setIsConnectedToTerm $term
+            $guide setIsJumper $jumper
+        }
+        incr nets
+    }
+    if {$nets > 0} {
+        utl::warn FLW 955 "eco: the guides of $nets nets that antenna repair marked congested are kept without the mark"
+    }
+}
+
 proc ::eco::round {index} {
     variable setup_margin
     variable hold_margin
@@ -1264,6 +1302,7 @@ proc ::eco::round {index} {
     set repairs 0
     while {[check_antennas] && $repairs < 3} {
         repair_antennas
+        unmark_congested_guides
         detailed_route {*}$::all_args
         incr repairs
     }
