@@ -170,6 +170,13 @@ top-32   top     make signoff at     5bc3c98        -0.238    not read   not run
                  held 4 shorts on
                  nets through the
                  banks, stopped
+top-33   top     make signoff at     5bc3c98        +0.157    not read   +0.035      0 (first   not run     4,706,769
+                 0e9bf84; ECO read                  (GR)                 (ECO        pass)
+                 -0.408 ns, round 1                                      extract.)
+                 stopped by
+                 DRT-0352 after
+                 antenna repair,
+                 no verdict
 =======  ======  ==================  =============  ========  =========  ==========  =========  ==========  ==============
 
 (*) lane-1 ran on the lane RTL as it stood just before that commit; lane-2
@@ -177,7 +184,7 @@ on the committed RTL.
 
 Records: lane-1 to lane-5 in lane.rst, top-1 to top-28 in top.rst, top-29,
 top-30, lane-6 and lane-7 in clock_1_1.rst, lane-8, lane-9, top-31 and
-top-32 with the trials drt1, grtest and e2 to e4 in release_1_1.rst. Release 1.0's baseline figures are in baseline_1_0.rst, its
+top-32, top-33 and the trials drt1, grtest and e2 to e7 in release_1_1.rst. Release 1.0's baseline figures are in baseline_1_0.rst, its
 SRAM read margins in sram_read_1_0.rst and the calibration-frame power in
 power_calibration.rst. Pictures:
 lane_place.png (lane-3, placed), lane_final.png (lane-4, routed metals),

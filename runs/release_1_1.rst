@@ -205,3 +205,47 @@ setup -0.408 ns, hold +0.035 ns, 1,221 slew and 5 capacitance pins over
 (the diodes load many nets), and its first round upsized 133 drivers and
 added 60 cells. The trial was at its first round's detailed routing when
 this record was written, and has no verdict.
+
+top-33
+------
+
+top-33 was ``make signoff`` from a clean checkout of 0e9bf84 with
+``build/`` empty, on 8 threads.
+
+The lane took 23 minutes to its views. ``signoff run
+signoff/dtof_lane.toml`` on that build, run on its own since the top
+stopped the make, gave ``SIGNOFF PASS`` with 29 checks and its record
+passing: setup +0.132 ns, hold +0.064 ns, 4.2314 mW, the figures of lane-9.
+
+The top's routed database before the ECO stage (``5_2_eco.round0.odb``) is
+byte-identical to trial e7's. Global routing: +0.157 ns after its repairs,
+no net through a macro before or after antenna repair. Detailed routing's
+first pass and the passes after five antenna rounds (525, 99, 33, 22 and
+11 diodes) all ended with no violation. The ECO stage read setup
+-0.408 ns, hold +0.035 ns, 1,221 slew and 5 capacitance pins over on the
+extracted routes; its first round added 60 cells, resized 133, rerouted
+469 nets and routed them to no violation. Antenna repair then found 21
+violations and added 22 diodes, and the next detailed routing stopped the
+flow with DRT-0352 (input route guides are congested). No verdict.
+
+Cause, from probes on e7's identical database (``probe`` scripts under
+the trial's work folder, not committed):
+
+- the database as routed, and after an empty incremental global route,
+  holds no guide marked congested;
+- after the round's reroute (``global_route -end_incremental
+  -allow_congestion``), which reported congestion (GRT-0115), still none;
+- after ``repair_antennas``, every guide of the 19 nets that it routed
+  again is marked congested, pin access on li1 included, though those
+  nets lie far apart (at 573 um, 883 um and 1,849 um, 1,822 um, for
+  example): the mark follows overflow anywhere in the design, and detailed
+  routing refuses the whole design for it;
+- an empty incremental global route with ``-allow_congestion`` clears the
+  marks, but detailed routing then began at 24,404 violations (stopped);
+- the same guides rebuilt without the mark were routed from 485
+  violations to none in 11 iterations.
+
+Commit 56c2234 rebuilds such guides without the mark in the ECO's antenna
+loop (``::eco::unmark_congested_guides``, FLW-0955). Why the round's
+reroute leaves a gcell over with the met3 and met4 adjustments at 0, and
+where, was not established.
