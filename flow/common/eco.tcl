@@ -36,6 +36,7 @@ namespace eval ::eco {
     variable port_skew [expr {[info exists ::env(ECO_PORT_SKEW)] ? $::env(ECO_PORT_SKEW) : 0.0}]
     variable rehang_um [expr {[info exists ::env(ECO_REHANG_UM)] ? $::env(ECO_REHANG_UM) : 150}]
     variable hold_cell [expr {[info exists ::env(ECO_HOLD_CELL)] ? $::env(ECO_HOLD_CELL) : ""}]
+    variable clock_pin_slew [expr {[info exists ::env(ECO_CLOCK_PIN_SLEW)] ? $::env(ECO_CLOCK_PIN_SLEW) : 0}]
 }
 
 # The detailed routing stage does not apply the platform's list of cells
@@ -83,7 +84,8 @@ proc ::eco::extract {} {
 # the slew and capacitance limits
 proc ::eco::worst {} {
     return [list [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}] \
-        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+        [expr {[sta::max_slew_violation_count] + [llength [clock_pin_violators]]}] \
+        [sta::max_capacitance_violation_count]]
 }
 
 # master, location and nets of every instance
@@ -251,7 +253,53 @@ proc ::eco::electrical_violators {} {
             lappend pins $pin
         }
     }
-    return [lsort -unique $pins]
+    return [lsort -unique [concat $pins [clock_pin_violators]]]
+}
+
+# Register clock pins over clock_pin_slew (ns, at the worst corner; 0
+# leaves them to the SDC's limit). Sign-off holds them to 150 ps at tt,
+# far under the top's SDC limit of 0.75 ns, and in run top-34 45 clock
+# pins on four leaves and one branch net missed it after the ECO (up to
+# 168 ps on the leaves, 338 ps on the branch net). A limit on the whole
+# clock network would also take in the trunks, whose long nets the ECO
+# must not split, so only the registers' pins are held to it.
+proc ::eco::clock_pin_violators {} {
+    variable clock_pin_slew
+    if {$clock_pin_slew <= 0} {
+        return {}
+    }
+    set pins {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {![string match sky130_fd_sc_hd__* [get_name [[$pin instance] cell]]]} continue
+        if {[get_property $pin slew_max] > $clock_pin_slew} {
+            lappend pins [get_full_name $pin]
+        }
+    }
+    return $pins
+}
+
+# A net that bears an instance's name gets another. Sign-off's extraction
+# writes a net's inner nodes as NET:INDEX, and where an instance bears the
+# net's name the reader takes them for that instance's pins: in run top-34
+# the 13 clock trunk nets, named after their buffers, were left without
+# parasitics. The tree stage no longer makes such names; a routed database
+# that holds them is mended here, since a name changes no wire.
+proc ::eco::distinct_net_names {} {
+    set block [ord::get_db_block]
+    set renamed {}
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$block findInst $name] eq "NULL"} continue
+        set new ${name}_net
+        while {[$block findNet $new] ne "NULL"} {
+            append new _
+        }
+        $net rename $new
+        lappend renamed $name
+    }
+    if {$renamed ne {}} {
+        utl::warn FLW 957 "eco: [llength $renamed] nets bore an instance's name and were renamed: $renamed"
+    }
 }
 
 # the instance that drives the net of a violating pin or port, or NULL
@@ -482,20 +530,72 @@ proc ::eco::port_net_names {} {
     return $renamed
 }
 
-proc ::eco::split_net {net output loads count} {
+proc ::eco::split_net {net output loads count {parent ""}} {
     set block [ord::get_db_block]
+    if {$parent eq ""} {
+        set parent [tree_parent $net]
+    }
     set kind [expr {[$net getSigType] eq "CLOCK" ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__buf_16"}]
     lassign [fresh_names eco_split] buffer_name net_name
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $kind] $buffer_name]
     set new_net [odb::dbNet_create $block $net_name]
     $new_net setSigType [$net getSigType]
-    [$buffer findITerm A] connect [tree_parent $net]
+    [$buffer findITerm A] connect $parent
     [$buffer findITerm X] connect $new_net
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $new_net
     }
     return $buffer
+}
+
+# The sinks of a clock branch net that the tree builder left far out:
+# registers, gates and other cells that are no clock buffer, more than
+# rehang_um from the driver, with the antenna diodes whose nearest other
+# load is one of them. LOADS holds {distance iterm x y} from the driver.
+proc ::eco::far_clock_sinks {loads} {
+    variable rehang_um
+    set far {}
+    set near {}
+    set diodes {}
+    foreach load $loads {
+        lassign $load distance iterm x y
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *__diode_* $master]} {
+            lappend diodes $load
+        } elseif {![::rehang::is_clock_cell $inst] && $distance > $rehang_um * 1000} {
+            lappend far $load
+        } else {
+            lappend near $load
+        }
+    }
+    set branch 0
+    foreach load $near {
+        if {[::rehang::is_clock_cell [[lindex $load 1] getInst]]} {
+            set branch 1
+        }
+    }
+    if {$far eq {} || !$branch} {
+        return {}
+    }
+    set moved [lmap load $far {lindex $load 1}]
+    foreach diode $diodes {
+        lassign $diode - iterm x y
+        set best 1e18
+        set owner ""
+        foreach load [concat $far $near] {
+            set d [expr {abs([lindex $load 2] - $x) + abs([lindex $load 3] - $y)}]
+            if {$d < $best} {
+                set best $d
+                set owner $load
+            }
+        }
+        if {$owner in $far} {
+            lappend moved $iterm
+        }
+    }
+    return $moved
 }
 
 proc ::eco::split_nets {instances pins} {
@@ -547,6 +647,30 @@ proc ::eco::split_nets {instances pins} {
             lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
         }
         set loads [lsort -integer -index 0 $loads]
+        # A clock branch net (one that drives clock buffers) at its
+        # largest driver had its far half of loads split off behind a new
+        # buffer at their centroid, hung from the driver's input net. In
+        # run top-33's database (trial e7) the first round so split
+        # clknet_3_0__leaf_clk_regs: the new buffer stood far from the
+        # parent net's driver, and setup went to -0.818 ns and hold to
+        # -0.472 ns. That net's slew came from two registers on it 575 and
+        # 1,097 um from its driver, with 12 diodes on their wires; on a
+        # branch net they sat one stage above the registers round them,
+        # clocked about 1 ns early. Such far sinks alone now go behind a
+        # new buffer beside the driver and driven by the net itself, which
+        # puts them at the depth of the registers round them and leaves
+        # the tree buffers where they are.
+        if {$mode eq "far" && [$net getSigType] eq "CLOCK"} {
+            set far [far_clock_sinks $loads]
+            if {$far ne {}} {
+                set buffer [split_net $net $output $far $count $net]
+                $buffer setLocation [expr {int($dx)}] [expr {int($dy)}]
+                $buffer setPlacementStatus PLACED
+                utl::info FLW 956 "eco: [$net getName] split, [llength $far] of [llength $loads] loads (far sinks and their diodes) behind [$buffer getName] ([[$buffer getMaster] getName]) beside its driver"
+                incr count
+                continue
+            }
+        }
         if {$mode eq "far"} {
             if {[llength $loads] < 2} continue
             set moved [lrange $loads [expr {[llength $loads] / 2}] end]
@@ -1309,6 +1433,7 @@ proc ::eco::round {index} {
 }
 
 ::eco::tighten_slew
+::eco::distinct_net_names
 ::eco::port_net_names
 # the routed database as the ECO found it, to restart from
 write_db $::eco::stem.round0.odb

@@ -131,4 +131,8 @@ export ECO_ROUNDS = 5
 # 0.1 ns inside the limit of port skew. In top-24 seven registers of one
 # event slice stood 0.72 ns after it at sign-off, behind one late leaf.
 export ECO_PORT_SKEW = 0.4
+# Register clock pins are held to 0.21 ns at the slow corner, the lane's
+# figure for sign-off's 150 ps at tt (its flow SDC). The top's SDC limit
+# of 0.75 ns let four leaves reach 152 to 168 ps at tt in top-34.
+export ECO_CLOCK_PIN_SLEW = 0.21
 export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre

@@ -47,11 +47,16 @@ proc ::trunk::point_at {path distance} {
     return [list $x0 $y0]
 }
 
+# A net never takes its driver's name. Sign-off's extraction writes a net's
+# inner nodes as NET:INDEX, and where an instance bears the net's name the
+# reader takes them for that instance's pins: in run top-34 the 13 trunk
+# nets were left without their parasitics ("no or partial parasitics"),
+# and the ECO's extraction read them the same way.
 proc ::trunk::buffer {name input x y} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::trunk::master]
     set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $input
     [$buffer findITerm X] connect $output
@@ -219,7 +224,7 @@ proc ::trunk::level_gates {pass} {
             set clock [$gate findITerm CLK]
             set name [format "clk_gate_delay_%d_%d_%d" $pass $round $added]
             set buffer [odb::dbInst_create $block $master $name]
-            set output [odb::dbNet_create $block $name]
+            set output [odb::dbNet_create $block ${name}_net]
             $output setSigType CLOCK
             [$buffer findITerm A] connect [$clock getNet]
             [$buffer findITerm X] connect $output
