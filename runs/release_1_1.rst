@@ -249,3 +249,84 @@ Commit 56c2234 rebuilds such guides without the mark in the ECO's antenna
 loop (``::eco::unmark_congested_guides``, FLW-0955). Why the round's
 reroute leaves a gcell over with the met3 and met4 adjustments at 0, and
 where, was not established.
+
+top-34
+------
+
+top-34 was ``make signoff`` from a clean checkout of 0e9bf84 with
+``build/`` empty, on 8 threads. Commit 56c2234 (the ECO's congested guides)
+was pulled into the checkout while the top was in global placement, long
+before its ECO stage read ``eco.tcl``; every stage before the ECO is that
+of 0e9bf84, and equal to top-33's.
+
+The lane gave ``SIGNOFF PASS`` (29 checks, record passing), the figures of
+lane-9.
+
+The top's ECO stage, from top-33's routed database:
+
+=====  ===================  ==========  ==========  ==========
+round  cells added, nets    setup (ns)  hold (ns)   slew pins
+       rerouted
+=====  ===================  ==========  ==========  ==========
+start                       -0.408      +0.035      1,221
+1      60, 469              -0.733      -0.411      64
+2      58, 305              +0.023      -0.018      3
+3      46, 362              +0.094      +0.027      0
+4      1, 14                +0.091      +0.031      0
+5      0, 0                 +0.091      +0.031      0
+=====  ===================  ==========  ==========  ==========
+
+In round 1, antenna repair marked the guides of 21 nets congested and
+FLW-0955 rebuilt them, and detailed routing went on. Rounds 4 and 5 were
+for the reset synchroniser's register, more than 0.40 ns from the port
+registers' mean arrival with no leaf near it (FLW-0951).
+
+Sign-off: ``SIGNOFF FAIL``, 21 checks passed: setup +0.090 ns, hold
++0.024 ns, DRC, LVS, antennas, routing, placement and the macro checks
+passed. It failed:
+
+- parasitics: 13 to 15 nets a corner without their parasitics, all of
+  them trunk and gate-delay nets of the tree stage;
+- gatesim, equiv, rtl, structure, crossings, power and ir: Yosys could not
+  read the final netlist (``Cannot add cell \clk_east_0 because a signal
+  with the same name was already created``);
+- clocks: 45 register clock pins over 150 ps at tt, worst 338 ps at
+  ``u_skew_control/skew_ld_valid[3]``;
+- record: cell area, wire length and timed endpoints away from 1.0's rows,
+  and power not measured.
+
+The own checks that ran before the make was stopped: ports, scan of the
+lane and xprop passed; scan and latency of the top failed, since Icarus
+could not compile the netlist for the same reason.
+
+Cause. The tree stage (``flow/top/post_cts.tcl``) named each trunk and
+gate-delay net after its buffer. Verilog then declares the name twice, and
+a SPEF reader takes a net's inner nodes, written NET:INDEX, for pins of
+the instance of that name. The ECO's own extraction had the same gap
+(trial e7: "15 drivers have a net that is only partly annotated" in the
+project's clock check, which failed on it), so every timing figure of the
+top before this point, at the ECO and at sign-off, lacks the trunks'
+wires.
+
+The clock pins: four leaves (clkbuf_leaf_51, _16 and _66 of the register
+tree, clkbuf_leaf_21 of the calibrate gate) at 152 to 168 ps, 44 pins in
+all, and ``skew_ld_valid[3]``, one of two registers that the tree builder
+left on the branch net ``clknet_3_0__leaf_clk_regs``, 575 and 1,097 um from
+its driver, with 12 diodes on their wires. The ECO repairs slew to the
+SDC's 0.75 ns, which these pins meet.
+
+Commit 8aaca5d:
+
+- the tree stage names those nets ``NAME_net``, and the ECO renames any
+  net that bears an instance's name on a routed database (FLW-0957);
+- the ECO holds register clock pins to ``ECO_CLOCK_PIN_SLEW``, 0.21 ns at
+  ss for the top, the figure that the lane's flow SDC uses for the same
+  150 ps;
+- on a clock branch net whose driver is at its largest size, sinks that
+  are no clock buffer and lie more than 150 um out go behind a new buffer
+  beside the driver, driven by the net itself (FLW-0956). Round 1 of
+  top-34 had instead split the far half of that net's loads behind a
+  sibling buffer at their centroid. On top-33's database (trial e7, the
+  ECO run on its own with this change and without the other two) the
+  five rounds ended at +0.048 ns and +0.033 ns with no slew pin; setup
+  stayed just under the 0.05 ns trigger.
