@@ -177,6 +177,14 @@ top-33   top     make signoff at     5bc3c98        +0.157    not read   +0.035 
                  DRT-0352 after
                  antenna repair,
                  no verdict
+top-34   top     make signoff at     5bc3c98        +0.090    0          +0.024      0 (first   0           4,706,769
+                 0e9bf84 with                                                        pass)
+                 56c2234's ECO,
+                 GDS, SIGNOFF FAIL
+                 (trunk nets named
+                 after their
+                 buffers; clock
+                 pins; record)
 =======  ======  ==================  =============  ========  =========  ==========  =========  ==========  ==============
 
 (*) lane-1 ran on the lane RTL as it stood just before that commit; lane-2
@@ -184,7 +192,7 @@ on the committed RTL.
 
 Records: lane-1 to lane-5 in lane.rst, top-1 to top-28 in top.rst, top-29,
 top-30, lane-6 and lane-7 in clock_1_1.rst, lane-8, lane-9, top-31 and
-top-32, top-33 and the trials drt1, grtest and e2 to e7 in release_1_1.rst. Release 1.0's baseline figures are in baseline_1_0.rst, its
+top-32 to top-34 and the trials drt1, grtest and e2 to e7 in release_1_1.rst. Release 1.0's baseline figures are in baseline_1_0.rst, its
 SRAM read margins in sram_read_1_0.rst and the calibration-frame power in
 power_calibration.rst. Pictures:
 lane_place.png (lane-3, placed), lane_final.png (lane-4, routed metals),
