@@ -549,10 +549,24 @@ proc ::eco::split_net {net output loads count {parent ""}} {
     return $buffer
 }
 
+# whether an instance drives a clock net: a tree buffer, delay cell or
+# clock gate, as against a register or a diode
+proc ::eco::drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # The sinks of a clock branch net that the tree builder left far out:
-# registers, gates and other cells that are no clock buffer, more than
-# rehang_um from the driver, with the antenna diodes whose nearest other
-# load is one of them. LOADS holds {distance iterm x y} from the driver.
+# cells that drive no clock net, more than rehang_um from the driver, with
+# the antenna diodes whose nearest other load is one of them. LOADS holds
+# {distance iterm x y} from the driver. A first version knew tree cells by
+# their names (clkbuf, buf), took the delay cell of a leaf for a sink, and
+# in run top-35 put the reset synchroniser's leaf one stage deeper, 1.01 ns
+# after the port registers' mean at ss.
 proc ::eco::far_clock_sinks {loads} {
     variable rehang_um
     set far {}
@@ -564,7 +578,7 @@ proc ::eco::far_clock_sinks {loads} {
         set master [[$inst getMaster] getName]
         if {[string match *__diode_* $master]} {
             lappend diodes $load
-        } elseif {![::rehang::is_clock_cell $inst] && $distance > $rehang_um * 1000} {
+        } elseif {![drives_clock $inst] && $distance > $rehang_um * 1000} {
             lappend far $load
         } else {
             lappend near $load
@@ -572,7 +586,7 @@ proc ::eco::far_clock_sinks {loads} {
     }
     set branch 0
     foreach load $near {
-        if {[::rehang::is_clock_cell [[lindex $load 1] getInst]]} {
+        if {[drives_clock [[lindex $load 1] getInst]]} {
             set branch 1
         }
     }
