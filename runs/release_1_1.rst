@@ -330,3 +330,49 @@ Commit 8aaca5d:
   ECO run on its own with this change and without the other two) the
   five rounds ended at +0.048 ns and +0.033 ns with no slew pin; setup
   stayed just under the 0.05 ns trigger.
+
+top-35
+------
+
+top-35 was the ECO stage of commit 8aaca5d on top-34's routed database
+(``make top-eco-again`` in top-34's checkout, which then runs fill, the
+final report and GDS), and ``signoff run`` on the result. It is not a run
+of ``make signoff``.
+
+With the trunk nets renamed (FLW-0957, 28 nets) the extraction read them
+whole for the first time: setup +0.109 ns, hold -0.138 ns and 419 slew
+pins (the register clock pins now counted) before the first round.
+
+=====  ===================  ==========  ==========  ==========
+round  cells added, nets    setup (ns)  hold (ns)   slew pins
+       rerouted
+=====  ===================  ==========  ==========  ==========
+start                       +0.109      -0.138      419
+1      102, 858             -0.207      -0.103      17
+2      17, 86               +0.093      +0.035      2
+3      2, 17                -0.081      -0.001      1
+4      6, 37                +0.130      +0.035      5
+5      0, 2                 +0.130      +0.035      0
+=====  ===================  ==========  ==========  ==========
+
+Sign-off: ``SIGNOFF FAIL`` with 29 checks passed, among them parasitics,
+gatesim, equivalence, structure, crossings, power, IR drop, DRC, LVS,
+antennas, electrical and slack: setup +0.229 ns at ss, hold +0.035 ns at
+ff, 66.61 mW in the workload at tt, of which 48.42 mW are the four lanes
+(4.231 mW each, lane-9's figure) and the SRAMs' estimate. It failed:
+
+- clocks: port skew 1.011 ns at ss and 0.552 ns at tt against 0.5 ns, on
+  ``u_reset/u_reset_sync/rst_sync_n``, 6.911 ns against the port
+  registers' mean of 5.9 ns;
+- record: cell area, wire length and timed endpoints away from 1.0's rows.
+
+The own checks of the top's netlist that were run on it passed: scan
+shift of the top and of the lane, and the latency simulation of the final
+netlists.
+
+Cause of the port skew: the new branch-net split took the leaf
+``clkbuf_leaf_73_clk_regs``, a ``clkdlybuf4s15_2`` delay cell, for a far
+sink, since tree cells were known by the names clkbuf and buf. The reset
+synchroniser's two registers on that leaf went behind the new buffer, one
+stage deeper (0.49 ns). Commit 6919c2b knows a tree cell by the clock net
+that it drives.
