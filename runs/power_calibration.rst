@@ -5,7 +5,7 @@ This record gives the power at the typical corner of the bench's
 calibration test (``+test=calibration`` with ``tests/cases/calibration.*``)
 on the final netlists of release 1.0 (commit 75fd366, run top-28 with its
 lane of lane-5). Sign-off reports the workload test only. Release 1.1 is
-not measured yet.
+measured on top-35 below, which is not a release run.
 
 The figures come from ``tests/power/run.sh``, which ``tests/README.rst``
 describes under Calibration-frame power. Verilator simulates the locked
@@ -92,3 +92,30 @@ sign-off. A cell that Verilator drops because its output has no load gets
 OpenSTA's propagated activity: three pins at the top and two in each lane.
 Release 1.1 has not been measured. Its build was still running when this
 record was written.
+
+Release 1.1 so far, top-35
+--------------------------
+
+The same script on top-35 (the ECO of commit 8aaca5d on top-34's routed
+database, runs/release_1_1.rst) with its lane of lane-9 (a clean 8-thread
+lane equal to lane-9 in every sign-off figure). top-35 failed sign-off on
+port skew alone, besides the record, so these figures are not those of a
+release.
+
+===============================  ============  ===========  =============
+figure (mW)                      calibration   workload     sign-off,
+                                                            workload
+===============================  ============  ===========  =============
+u_lane0                          4.04          4.23         4.23
+u_lane1                          4.03          4.22         4.23
+u_lane2                          4.05          4.22         4.23
+u_lane3                          4.04          4.22         4.23
+top's own standard cells         16.03         18.04        18.18
+block standard cells             32.18         34.94        35.10
+SRAMs (estimate)                 31.44         31.44        31.50
+total                            63.63         66.38        66.61
+===============================  ============  ===========  =============
+
+Sign-off counts each lane at lane-9's 4.231 mW. Against release 1.0 the
+calibration test takes 32.18 mW of standard cells instead of 106.82 mW,
+and 63.63 mW with the SRAMs' estimate instead of 138.27 mW.
