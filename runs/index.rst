@@ -185,6 +185,16 @@ top-34   top     make signoff at     5bc3c98        +0.090    0          +0.024 
                  after their
                  buffers; clock
                  pins; record)
+top-35   top     ECO of 8aaca5d on   5bc3c98        +0.229    0          +0.035      0          0           4,706,769
+                 top-34's database,
+                 GDS, SIGNOFF FAIL
+                 (port skew 1.011
+                 ns, record)
+top-36   top     ECO of 6919c2b on   5bc3c98        +0.152    0          +0.031      0          0           4,706,769
+                 top-34's database,
+                 GDS, SIGNOFF FAIL
+                 (port skew 0.774
+                 ns, record)
 =======  ======  ==================  =============  ========  =========  ==========  =========  ==========  ==============
 
 (*) lane-1 ran on the lane RTL as it stood just before that commit; lane-2
@@ -192,7 +202,7 @@ on the committed RTL.
 
 Records: lane-1 to lane-5 in lane.rst, top-1 to top-28 in top.rst, top-29,
 top-30, lane-6 and lane-7 in clock_1_1.rst, lane-8, lane-9, top-31 and
-top-32 to top-34 and the trials drt1, grtest and e2 to e7 in release_1_1.rst. Release 1.0's baseline figures are in baseline_1_0.rst, its
+top-32 to top-36 and the trials drt1, grtest and e2 to e7 in release_1_1.rst. Release 1.0's baseline figures are in baseline_1_0.rst, its
 SRAM read margins in sram_read_1_0.rst and the calibration-frame power in
 power_calibration.rst. Pictures:
 lane_place.png (lane-3, placed), lane_final.png (lane-4, routed metals),

@@ -376,3 +376,43 @@ sink, since tree cells were known by the names clkbuf and buf. The reset
 synchroniser's two registers on that leaf went behind the new buffer, one
 stage deeper (0.49 ns). Commit 6919c2b knows a tree cell by the clock net
 that it drives.
+
+top-36
+------
+
+top-36 was the ECO stage of commit 6919c2b on top-34's routed database
+again (``make top-eco-again``), then fill, the final report, GDS and
+``signoff run``; it is not a run of ``make signoff``.
+
+=====  ===================  ==========  ==========  ==========
+round  cells added, nets    setup (ns)  hold (ns)   slew pins
+       rerouted
+=====  ===================  ==========  ==========  ==========
+start                       +0.109      -0.138      419
+1      102, 857             +0.157      -0.100      17
+2      15, 78               +0.142      +0.025      2
+3      3, 24                +0.155      +0.002      0
+4      4, 23                +0.155      +0.030      0
+5      0, 0                 +0.155      +0.030      0
+=====  ===================  ==========  ==========  ==========
+
+The branch-net split now moved only the two far
+registers and their diodes (FLW-0956, 2 of 14 loads).
+
+Sign-off: ``SIGNOFF FAIL`` with 29 checks passed: setup +0.152 ns at ss,
+hold +0.031 ns at ff, 66.58 mW, cell area 317,090 um2, wire length
+2,269,600 um; parasitics, equivalence, gatesim, power, IR drop, DRC, LVS
+and antennas all pass. It fails:
+
+- clocks: port skew 0.774 ns at ss against 0.5 ns, on
+  ``u_reset/u_reset_sync/rst_sync_n`` at 6.671 ns against the mean of
+  5.897 ns. The synchroniser's leaf is ``clkbuf_leaf_73_clk_regs``, a
+  delay cell on the branch net ``clknet_3_0__leaf_clk_regs``, whose wire
+  and diodes give it about 0.6 ns of transition at ss. The ECO's port skew
+  step finds no leaf within 0.3 ns of the mean inside 300 um of the
+  register (FLW-0951 in every round);
+- record: the top's rows still held release 1.0's figures.
+
+``signoff run --record`` on this build renewed the top's rows of
+runs/signoff.csv, so that the next build is compared with the nearest one
+measured; those rows therefore come from a build that fails port skew.
