@@ -416,3 +416,29 @@ and antennas all pass. It fails:
 ``signoff run --record`` on this build renewed the top's rows of
 runs/signoff.csv, so that the next build is compared with the nearest one
 measured; those rows therefore come from a build that fails port skew.
+
+The project's clock check (``tests/layout/clock.sh top``) on top-36's
+sign-off data, the first with the trunk nets' parasitics (top-35 read
+within 0.03 ns of it):
+
+- clock tree: 403 cells, 6.81 mW at tt in the workload (clkbuf_2 1,
+  clkbuf_4 31, clkbuf_8 53, clkbuf_16 289, clkdlybuf4s15_2 26,
+  clkdlybuf4s25_2 3); the top's standard cells 18.16 mW;
+- register spread at ss 1.347 ns, 5.879 ns
+  (``u_template/sum_high[393]``) to 7.226 ns (``u_crossbar/g_lane[0].
+  u_upd0_buffer/ring[48]``): missed;
+- lane means against the top's: +0.279 to +0.648 ns at ss, +0.108 to
+  +0.241 ns at ff: missed;
+- trunks: 13 of 112 nets above 1.3, worst ``clk_west_0_net``, routed
+  2,064 um for 597 um from its driver to its one load: missed. Global
+  routing dropped the non-default rule of several clock nets to ease
+  congestion (GRT-0273), and the west trunk net went round the arm;
+- SRAM input transition at ss: 0.148 ns at ``u_bank0/u_sram/din0[31]``:
+  met.
+
+At the tree stage (trial g8) the spread was 0.65 ns and the lanes +0.09
+to +0.13 ns. The gap comes after routing, on trunk nets whose routes
+detour and whose parasitics no figure before top-35 contained. Routing
+the trunks before the signal nets, on met4 and met5 with their rule kept,
+is the next attempt; none of these three targets has yet had three
+attempts measured after routing, so none is in signoff/pending.
