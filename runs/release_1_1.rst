@@ -442,3 +442,8 @@ detour and whose parasitics no figure before top-35 contained. Routing
 the trunks before the signal nets, on met4 and met5 with their rule kept,
 is the next attempt; none of these three targets has yet had three
 attempts measured after routing, so none is in signoff/pending.
+
+Picture: ``runs/top36_clocks.png`` (``make top-clock-image`` on top-36's
+``6_final.odb``), each clock net drawn as straight lines from its driver to
+its loads, trunk nets in red; it shows where each net's loads lie, not its
+routes.
