@@ -90,7 +90,8 @@ header      name         fields
 ==========  ===========  =======================================================
 
 The opcode is header bits [15:12], and unused header bits are ignored. A
-ROW_START with a row above 23 is ignored, and no row runs.
+ROW_START with a row above 23 is ignored, no row runs, and the TDC streams
+deliver no row for it.
 
 ``cmd_ready`` is 1 only while no row, dump or clear runs, so register
 writes and dumps are taken only between rows. Once a ROW_START or
@@ -147,7 +148,9 @@ otherwise.
 A stream that is reset while its row is unfinished must discard the rest of
 that row. After a reset of dtof_top every TDC stream restarts at the first
 event of the next commanded row, because event words carry no row index and
-a late row-end word would close the next row for that lane.
+a late row-end word would close the next row for that lane. The sequencer,
+the TDC streams and the packetizer are reset together with dtof_top, never
+alone.
 
 Histogram port
 --------------
@@ -195,11 +198,13 @@ before the row starts:
 * if every sum is zero, the template is marked not valid;
 * the sums are then cleared.
 
-Other rows leave the sums, the template and its flag unchanged. Reset
-clears the sums and the flag.
+Other ROW_START commands leave the template and its flag unchanged, and
+rows of normal frames leave the sums unchanged. Reset clears the sums and
+the flag.
 
 In the calibrate phase, lane n reads bins 0 to 63 of each of its pixels
-8n to 8n+7 in order. Each count c is scaled to ``x = c >> max(0, e - 8)``,
+8n to 8n+7 in order. At LAGS below 17 it reads each pixel's 64 bins twice
+in a row. Each count c is scaled to ``x = c >> max(0, e - 8)``,
 where e is the bit length (0 to 16) of the pixel's largest count in the row.
 For lags L from -8 to +8 the lane forms
 
@@ -264,7 +269,8 @@ are synchronous to ``clk``.
 port                        dir    function
 ==========================  =====  ===================================================
 ``clk``                     in     clock
-``rst_n``                   in     synchronous reset, active low, from a top register
+``rst_n``                   in     synchronous reset, active low, from a top register,
+                                   low for at least 6 cycles
 ``lane_id[1:0]``            in     lane number, tied at the top
 ``scan_en``                 in     scan shift enable
 ``scan_in[1:0]``            in     scan chain inputs
@@ -286,14 +292,16 @@ port                        dir    function
 ``rsp_data[15:0]``          in     count
 ``rsp_exponent[4:0]``       in     bit length of the pixel's largest count in the row
 ``skew_ld_valid``           in     skew load word
-``skew_ld_word[1:0]``       in     word w: skews of local columns 2w ([15:0]) and 2w+1
+``skew_ld_word[1:0]``       in     word w: skews of local columns 2w ([15:0]) and 2w+1;
+                                   a row's words come before its first event, in any order
 ``skew_ld_data[31:0]``      in     two skews
 ``skew_wb_valid``           out    skew write-back word
 ``skew_wb_word[1:0]``       out    as for skew_ld_word
 ``skew_wb_data[31:0]``      out    two skews
 ``skew_wb_credit``          in     one pulse per entry freed in the top's write-back buffer
 ``tpl_valid``               in     template beat
-``tpl_index[3:0]``          in     beat i: byte j (bits 8j+7 to 8j) is template bin 4i+j
+``tpl_index[3:0]``          in     beat i: byte j (bits 8j+7 to 8j) is template bin 4i+j;
+                                   a row's beats come before its first event, in any order
 ``tpl_data[31:0]``          in     four template bins
 ``ctl_calibrate``           in     one-cycle pulse: calibrate the row
 ``sts_idle``                out    no event, update, read or write-back pending in the lane

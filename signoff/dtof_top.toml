@@ -14,8 +14,8 @@ odb = "$work/results/sky130hd/dtof_top/base/6_final.odb"
 gds = "$work/results/sky130hd/dtof_top/base/6_final.gds"
 
 # Budgets in shift mode and of the scan ports are the project's own. The
-# functional ports keep their mission budgets in shift, and the scan ports
-# take half the period.
+# functional ports keep their mission budgets in shift. The scan ports take
+# half the period in func and two fifths in shift.
 [[timing.port]]
 name = "ev*"
 modes = ["shift"]
