@@ -264,8 +264,10 @@ without a mismatch (SCAN PASS).
 
 1. Hold ``rst_n`` high for the whole test, because the reset synchroniser's
    flops are in a chain and reset asynchronously.
-2. Set ``scan_en`` to 1 and shift with ``clk`` at 20 MHz or slower.
-3. Set ``scan_en`` to 0 for the capture pulses, which are timed in mission mode.
+2. Set ``scan_en`` to 1 at least 50 ns before the first shift edge, and shift
+   with ``clk`` at 20 MHz or slower.
+3. Set ``scan_en`` to 0 at least 50 ns before the first capture pulse. The
+   capture pulses are timed in mission mode.
 4. Reset the block before mission use.
 
 The scan pins are budgeted at 20.0 ns in shift and 6.0 ns in func. The SRAMs
@@ -321,7 +323,8 @@ The lane alone meets setup by 0.137 ns at ss and hold by 0.005 ns at ff
 The timing models of the top carry ``scan_en`` as a data input, so that one
 model serves both modes. Its setup arc is not a mission path, and the chip
 must hold ``scan_en`` by case analysis in each mode, at 0 in func and at 1 in
-shift.
+shift. No mode then times a change of ``scan_en``, so the chip's scan
+controller must meet the 50 ns margins in the scan steps (section Scan).
 
 Hand-off views
 --------------

@@ -508,9 +508,11 @@ Every clock gate has ``scan_en`` on its ``SCE`` input, so every gated register
 shifts at each edge while ``scan_en`` is 1. In capture, with ``scan_en`` at 0,
 a gate follows its functional enable, which the shifted-in state of its enable
 registers sets, and its registers capture only at an edge that it passes.
-``scan_en`` must fall at least one shift period (50 ns) before the capture
-edge, because no mode times its fall to the gates' ``SCE`` pins. The gates'
-latches are in no chain. ``rst_n`` must be held high
+``scan_en`` must rise at least one shift period (50 ns) before the first
+shift edge and fall at least one shift period before the capture edge. The
+flow times it to every ``SCE`` pin of the scan flops and gates over four
+periods of 12.0 ns (48 ns), and neither mode times it, because both hold it
+constant. The gates' latches are in no chain. ``rst_n`` must be held high
 during shift and capture, because the synchroniser's flops are in a chain and
 assert asynchronously. No chain ends on the synchroniser's first stage. The
 SRAMs are not in any chain, and shifting may write them, so a reset and its

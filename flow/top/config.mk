@@ -89,6 +89,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_loa
 # and each stage less on the lanes' branches is a stage less ahead of the
 # register tree, whose delay the lanes' own trees set.
 export CLOCK_TRUNK_SPAN = 700
+# Leaves are sized on placement estimates to 0.02 ns under the ECO's clock
+# pin limit at ss, to leave room for the routed wire.
+export CTS_LEAF_SLEW_MARGIN = 0.02
 
 # routing
 export MIN_ROUTING_LAYER = met1

@@ -4,7 +4,9 @@ source $::env(TOP_FLOW)/func.sdc
 # hold repair. Sign-off holds it in each mode.
 unset_case_analysis [get_ports scan_en]
 
-# scan_en is held at 0 in mission mode and switches only in shift, where the
-# shift mode times it at 20 MHz. Its setup paths at the functional clock into
-# every scan enable are not real, and repair chained buffers to chase them.
-set_false_path -setup -from [get_ports scan_en]
+# Neither sign-off mode times scan_en, since each holds it constant. The
+# Test section of the specification has it change at least one shift period
+# (50 ns) before the next clock edge, so its setup to every SE and SCE pin is
+# checked here over four periods.
+set_multicycle_path -setup 4 -from [get_ports scan_en]
+set_multicycle_path -hold 3 -from [get_ports scan_en]

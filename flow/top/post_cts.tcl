@@ -253,8 +253,10 @@ estimate_parasitics -placement
 set leaf_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
     sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s25_2
     sky130_fd_sc_hd__clkdlybuf4s50_2}
-# 150 ps at tt on a register's clock pin is about 0.26 ns at ss
-set leaf_slew 0.25
+# The leaves stay under the ECO's clock pin limit (150 ps at tt), less a
+# margin for the routes that placement estimates leave out. At 0.25 ns, four
+# leaves of top-34 reached 152 to 168 ps at tt after routing.
+set leaf_slew [expr {$::env(ECO_CLOCK_PIN_SLEW) - $::env(CTS_LEAF_SLEW_MARGIN)}]
 set leaves {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
     if {![string match sky130_fd_sc_hd__* [get_name [[$pin instance] cell]]]} continue

@@ -122,6 +122,16 @@ awk -v parasitics="$top_parasitics" '
                 out[1], out[2], arrival[modes[m], corners[c], lanes[l]]
         }
         print ""
+        print "corner  scan_en setup (four periods)"
+        for (c = 1; c <= 2; c++) {
+            key = "func" SUBSEP corners[c] SUBSEP "scan_en"
+            if (!(key in slack)) { missing++; continue }
+            split(slack[key], value, " ")
+            printf "%-6s %9s\n", corners[c], value[1]
+            if (!number(value[1])) missing++
+            else if (value[1] < 0) negative++
+        }
+        print ""
         print "Slack in ns. Clock is the mean late arrival of the rising edge at the registers, in ns."
         print "The SRAMs have a typical view only, so every SRAM arc is an estimate at both corners."
         if (parasitics != "extract") print "The top parasitics are estimated from placement, so these figures are not the flat sign-off."

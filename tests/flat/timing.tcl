@@ -122,6 +122,19 @@ if {[catch {
         puts [format "arrival %s %s %s %d %.3f %.3f %.3f" $mode $corner $owner [llength $values] \
             [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
     }
+
+    # scan_en to every SE and SCE pin over four periods, as the flow times it
+    if {$mode eq "func"} {
+        unset_case_analysis [get_ports scan_en]
+        set_multicycle_path -setup 4 -from [get_ports scan_en]
+        set_multicycle_path -hold 3 -from [get_ports scan_en]
+        set paths [find_timing_paths -from [get_ports scan_en] -path_delay max -group_path_count 1]
+        if {![llength $paths]} {
+            error "scan_en: no timed path"
+        }
+        set slack [ns [tcl::mathfunc::min {*}[lmap path $paths {$path slack}]]]
+        puts "slack $mode $corner scan_en $slack"
+    }
 } message]} {
     puts "timing: $message"
     exit 1
