@@ -1284,7 +1284,7 @@ proc ::eco::port_skew_repair {apply} {
         set master [[[$driver getInst] getMaster] getName]
         if {![string match sky130_fd_sc_hd__clkbuf_* $master] && ![string match sky130_fd_sc_hd__buf_* $master]} continue
         set arrival [pin_arrival [$driver getInst] [[$driver getMTerm] getName]]
-        lappend leaves [list $net [::rehang::center [$driver getInst]] $arrival [::rehang::domain $net]]
+        lappend leaves [list $net [::rehang::center [$driver getInst]] $arrival [::rehang::domain $net] [$driver getInst]]
     }
     set moved 0
     foreach inst $off {
@@ -1306,7 +1306,13 @@ proc ::eco::port_skew_repair {apply} {
             }
         }
         if {$best eq "NULL"} {
-            utl::warn FLW 951 "eco: no leaf near the mean arrival within 300 um of [$inst getName]"
+            if {[catch {own_port_leaf $inst $mean $leaves} placed]} {
+                utl::warn FLW 959 "eco: no own leaf for [$inst getName]: $placed"
+            } elseif {$placed} {
+                incr moved
+            } else {
+                utl::warn FLW 951 "eco: no leaf near the mean arrival within 300 um of [$inst getName]"
+            }
             continue
         }
         set from [[$clock getNet] getName]
@@ -1317,6 +1323,74 @@ proc ::eco::port_skew_repair {apply} {
         incr moved
     }
     return [expr {[llength $off] - $moved}]
+}
+
+# A port register with no leaf near the mean within reach gets a clkbuf_4
+# of its own, beside the driver of a clock net of its own domain whose
+# output arrival, plus a leaf stage, lands nearest the mean. In top-36 the
+# reset synchroniser sat 0.77 ns late on a delay cell at the end of a slow
+# branch net, and no leaf within 300 um came near the mean. The leaf stage
+# is the median of the free leaves' own delays.
+proc ::eco::own_port_leaf {inst mean leaves} {
+    variable port_skew
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set clock [$inst findITerm CLK]
+    set own_domain [::rehang::domain [$clock getNet]]
+    lassign [::rehang::center $inst] x y
+
+    set stages {}
+    foreach entry $leaves {
+        set driver [lindex $entry 4]
+        if {![string match sky130_fd_sc_hd__clkbuf_* [[$driver getMaster] getName]]} continue
+        lappend stages [expr {[lindex $entry 2] - [pin_arrival $driver A]}]
+    }
+    if {[llength $stages] == 0} {
+        return 0
+    }
+    set stage [lindex [lsort -real $stages] [expr {[llength $stages] / 2}]]
+
+    set best NULL
+    set best_error 1e18
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || $net eq [$clock getNet]} continue
+        if {[::rehang::domain $net] ne $own_domain} continue
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} continue
+        if {![regexp {__clkbuf_[0-9]+$} [[[$driver getInst] getMaster] getName]]} continue
+        lassign [::rehang::center [$driver getInst]] dx dy
+        if {(abs($dx - $x) + abs($dy - $y)) / double($dbu) > 300} continue
+        if {[catch {pin_arrival [$driver getInst] X} arrival]} continue
+        set error [expr {abs($arrival + $stage - $mean)}]
+        if {$error < $best_error} {
+            set best $driver
+            set best_error $error
+        }
+    }
+    if {$best eq "NULL" || $best_error > $port_skew - 0.15} {
+        return 0
+    }
+
+    lassign [fresh_names eco_port_leaf] buffer_name net_name
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4] $buffer_name]
+    set net [odb::dbNet_create $block $net_name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$best getNet]
+    [$buffer findITerm X] connect $net
+    set from [[$clock getNet] getName]
+    $clock disconnect
+    $clock connect $net
+    $buffer setLocation {*}[[$best getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 958 [format "eco: port register %s from %s to its own leaf %s on %s, %.3f ns expected against the mean %.3f" \
+        [$inst getName] $from $buffer_name [[$best getNet] getName] \
+        [expr {[pin_arrival [$best getInst] X] + $stage}] $mean]
+    return 1
 }
 
 # repair_antennas routes the diodes' nets again incrementally. While any
