@@ -31,11 +31,15 @@ signoff-command:
 	signoff run signoff/dtof_top.toml > $(SIGNOFF_LOGS)/signoff_dtof_top.log 2>&1; \
 	tail -n 3 $(SIGNOFF_LOGS)/signoff_*.log
 
-# every check runs, and each leaves PASS or FAIL in its .result file
+# every check runs, and each leaves PASS, OPEN or FAIL in its .result file
 signoff-checks:
 	@for check in $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory own-$$check > $(SIGNOFF_LOGS)/$$check.log 2>&1; then \
-	        echo "$$check PASS" > $(SIGNOFF_LOGS)/$$check.result; \
+	        if grep -q -E '^[A-Z_]+ OPEN:' $(SIGNOFF_LOGS)/$$check.log; then \
+	            echo "$$check OPEN (misses listed in signoff/pending)" > $(SIGNOFF_LOGS)/$$check.result; \
+	        else \
+	            echo "$$check PASS" > $(SIGNOFF_LOGS)/$$check.result; \
+	        fi; \
 	    else \
 	        echo "$$check FAIL" > $(SIGNOFF_LOGS)/$$check.result; \
 	    fi; \

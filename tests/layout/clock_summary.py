@@ -13,13 +13,30 @@ LANE_HOLD = 0.02
 
 level, build, report = sys.argv[1:4]
 failures = 0
+opened = 0
+
+# rows of signoff/pending keyed clock_LEVEL.ITEM hold a known miss open
+root = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+pending = set()
+with open(os.path.join(root, "signoff", "pending")) as handle:
+    for line in handle:
+        fields = line.split()
+        if fields and not fields[0].startswith("#") and fields[0].startswith(f"clock_{level}."):
+            pending.add(fields[0].split(".", 1)[1])
 
 
-def judge(name, ok, detail):
-    global failures
-    print(f"{'PASS' if ok else 'FAIL'}  {name}: {detail}")
-    if not ok:
+def judge(name, ok, detail, computed=True):
+    global failures, opened
+    if ok and name in pending:
+        print(f"FAIL  {name}: met, but listed in signoff/pending: {detail}")
         failures += 1
+    elif not ok and computed and name in pending:
+        print(f"OPEN  {name}: {detail}")
+        opened += 1
+    else:
+        print(f"{'PASS' if ok else 'FAIL'}  {name}: {detail}")
+        if not ok:
+            failures += 1
 
 
 def lines(name, key):
@@ -39,7 +56,7 @@ if "all" in tree:
     sizes = ", ".join(f"{size} {tree[size][0]}" for size in tree)
     judge("tree_power", True, f"{power:.2f} mW in {count} clock tree cells at tt in the workload ({sizes})")
 else:
-    judge("tree_power", False, "no clock tree power")
+    judge("tree_power", False, "no clock tree power", computed=False)
 
 # trunk nets: length along the routing to the farthest load against its Manhattan distance
 trunks = []
@@ -47,7 +64,7 @@ for fields in lines("tree.log", "trunk"):
     net, driver, loads, length, reach, route, load = fields[1:8]
     trunks.append((net, driver, int(loads), float(length), float(reach), float(route), load))
 if not trunks:
-    judge("trunk_ratio", False, "no clock trunk nets found")
+    judge("trunk_ratio", False, "no clock trunk nets found", computed=False)
 else:
     unrouted = [trunk for trunk in trunks if trunk[4] > 0 and trunk[5] <= 0]
     ratios = sorted(((trunk[5] / trunk[4], trunk) for trunk in trunks if trunk[4] > 0 and trunk[5] > 0),
@@ -60,7 +77,7 @@ else:
     if level == "top":
         if unrouted:
             judge("trunk_ratio", False, f"{len(unrouted)} trunk nets have no route to their farthest load, "
-                  f"first {unrouted[0][0]}")
+                  f"first {unrouted[0][0]}", computed=False)
         else:
             worst = ratios[0]
             judge("trunk_ratio", not over, f"{len(over)} of {len(trunks)} trunk nets above {TRUNK_RATIO}, "
@@ -79,7 +96,7 @@ if level == "top":
               f"{float(high) - float(low):.3f} ns at ss over {count} register clock pins of the top, "
               f"{low} ns ({first}) to {high} ns ({last})")
     else:
-        judge("register_spread", False, "no arrivals at the top's registers")
+        judge("register_spread", False, "no arrivals at the top's registers", computed=False)
     flops = arrivals.get(("slow", "flops"))
     if flops:
         print(f"flip-flops of the top alone: {flops[0]} pins, {flops[1]} to {flops[3]} ns, mean {flops[2]} ns at ss")
@@ -87,7 +104,7 @@ if level == "top":
     for corner, view in (("slow", "ss"), ("fast", "ff")):
         reference = arrivals.get((corner, "top"))
         if not reference or len(lanes) != 4 or any((corner, lane) not in arrivals for lane in lanes):
-            judge(f"lane_offset_{view}", False, f"arrivals missing at {view}")
+            judge(f"lane_offset_{view}", False, f"arrivals missing at {view}", computed=False)
             continue
         offsets = {lane: float(arrivals[corner, lane][2]) - float(reference[2]) for lane in lanes}
         worst = max(offsets, key=lambda lane: abs(offsets[lane]))
@@ -105,7 +122,7 @@ if level == "top":
         judge("sram_transition", not over, f"{slews[0][0]:.3f} ns at {slews[0][1]}, {len(over)} of "
               f"{len(slews)} SRAM input pins above {SRAM_TRANSITION} ns at ss")
     else:
-        judge("sram_transition", False, "no transitions at the SRAM pins")
+        judge("sram_transition", False, "no transitions at the SRAM pins", computed=False)
 
 if level == "lane":
     try:
@@ -113,6 +130,11 @@ if level == "lane":
             hold = float(json.load(handle)["figures"]["hold_slack_ns"])
         judge("lane_hold", hold >= LANE_HOLD, f"{hold:+.3f} ns at the lane's sign-off ({report})")
     except (OSError, KeyError, ValueError, TypeError) as error:
-        judge("lane_hold", False, f"can't read the hold slack from {report} ({error})")
+        judge("lane_hold", False, f"can't read the hold slack from {report} ({error})", computed=False)
 
-print(f"CLOCK FAIL: {failures} missed or not computed" if failures else "CLOCK PASS")
+if failures:
+    print(f"CLOCK FAIL: {failures} missed or not computed")
+elif opened:
+    print(f"CLOCK OPEN: {opened} missed, each listed in signoff/pending")
+else:
+    print("CLOCK PASS")
