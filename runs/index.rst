@@ -195,6 +195,13 @@ top-36   top     ECO of 6919c2b on   5bc3c98        +0.152    0          +0.031 
                  GDS, SIGNOFF FAIL
                  (port skew 0.774
                  ns, record)
+lane-10  lane    GDS, whole          5bc3c98        +0.132    0          +0.064      0          0           391,375
+                 sign-off run,
+                 SIGNOFF PASS
+top-37   top     GDS, whole          5bc3c98        +0.210    0          +0.030      0          0           4,706,769
+                 sign-off run,
+                 SIGNOFF FAIL
+                 (record)
 =======  ======  ==================  =============  ========  =========  ==========  =========  ==========  ==============
 
 (*) lane-1 ran on the lane RTL as it stood just before that commit; lane-2
@@ -202,7 +209,7 @@ on the committed RTL.
 
 Records: lane-1 to lane-5 in lane.rst, top-1 to top-28 in top.rst, top-29,
 top-30, lane-6 and lane-7 in clock_1_1.rst, lane-8, lane-9, top-31 and
-top-32 to top-36 and the trials drt1, grtest and e2 to e7 in release_1_1.rst. Release 1.0's baseline figures are in baseline_1_0.rst, its
+top-32 to top-37, lane-10 and the trials drt1, grtest and e2 to e7 in release_1_1.rst. Release 1.0's baseline figures are in baseline_1_0.rst, its
 SRAM read margins in sram_read_1_0.rst and the calibration-frame power in
 power_calibration.rst. Pictures:
 lane_place.png (lane-3, placed), lane_final.png (lane-4, routed metals),

@@ -447,3 +447,68 @@ Picture: ``runs/top36_clocks.png`` (``make top-clock-image`` on top-36's
 ``6_final.odb``), each clock net drawn as straight lines from its driver to
 its loads, trunk nets in red; it shows where each net's loads lie, not its
 routes.
+
+top-37
+------
+
+top-37 was ``make signoff`` from a clean checkout of 713b9f2 with
+``build/`` empty, on 8 threads. It is the first clean run with the tree
+stage's leaves sized under the ECO's clock pin limit (0.19 ns at ss on
+placement estimates), ``scan_en`` timed over four periods in the flow,
+and the ECO's own leaf for a port register that no leaf near the mean can
+take. It took about three hours, sign-off and own checks included.
+
+The lane (lane-10) gave ``SIGNOFF PASS`` with lane-9's figures, record
+included. The top's ECO stage started from setup +0.222 ns, hold
++0.008 ns and 1,584 slew pins and ended after five rounds:
+
+=====  ===================  ==========  ==========  ==========
+round  cells added, nets    setup (ns)  hold (ns)   slew pins
+       rerouted
+=====  ===================  ==========  ==========  ==========
+start                       +0.222      +0.008      1,584
+1      34, 436              +0.220      +0.014      77
+2      12, 224              +0.226      -0.041      10
+3      7, 40                +0.227      -0.031      1
+4      14, 84               +0.234      +0.033      5
+5      1, 5                 +0.231      +0.031      0
+=====  ===================  ==========  ==========  ==========
+
+No port register stood more than 0.4 ns off the mean in any round, so the
+own-leaf step (FLW-0958) did not act.
+
+Sign-off: 30 checks pass, among them clocks (port skew within 0.5 ns),
+parasitics, equivalence, gatesim, power, IR drop, DRC, LVS and antennas:
+setup +0.210 ns at ss, hold +0.030 ns at ff, 66.39 mW, cell area
+313,500 um2. It fails the record alone: wire length 2.22e6 um against
+top-36's 2.2696e6 um, 2.2% under and outside the 2% band.
+
+Own checks: scan shift of both levels, latency, four-state, ports,
+random lockstep, flat timing, both layout checks, the lane's clock check
+and the SRAM read margins pass. Flat timing: setup +0.215 ns, hold
++0.031 ns; ``scan_en`` reaches every SE and SCE pin with 25.8 ns to spare
+at ss and 36.2 ns at ff over its four periods. The top's clock check:
+
+- clock tree: 407 cells, 6.69 mW at tt in the workload (clkbuf_2 3,
+  clkbuf_4 23, clkbuf_8 58, clkbuf_16 306, clkdlybuf4s15_2 16,
+  clkdlybuf4s25_2 1);
+- lane means against the top's: -0.008 to +0.074 ns at ss, +0.015 to
+  +0.047 ns at ff: met;
+- SRAM input transition at ss: 0.155 ns: met;
+- register spread at ss 1.305 ns, from 5.146 ns at ``u_bank3/u_sram/clk1``
+  to 6.451 ns: missed. The top's 5,175 flip-flops alone spread 0.664 ns
+  (5.787 to 6.451 ns), and nine of the ten SRAM clock pins lie inside
+  that band (5.854 to 6.127 ns). ``u_bank3/u_sram/clk1`` sets the early
+  end: the tree stage hung its buffer from ``clknet_2_2_0_clk_regs``, the
+  input of a buffer two levels above the leaves that also drives a few
+  registers;
+- trunks: 6 of 108 upper clock nets above 1.3, worst ``delaynet_2_clk``
+  (616 um for 398 um, 1.55), then ``clk_west_0_net`` (858 um for 597 um,
+  1.44): missed.
+
+The check ended ``CLOCK FAIL`` because signoff/pending still listed the
+lane offsets, which top-37 met; with those rows removed it reads ``CLOCK
+OPEN`` on the same data.
+
+``signoff run --record`` on this build renewed the top's rows of
+runs/signoff.csv, from a clean run this time.

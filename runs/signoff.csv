@@ -23,16 +23,16 @@ dtof_top,bench_cycles,17076
 dtof_top,bench_events_per_kcycle,1782
 dtof_top,bench_one_lane_events_per_kcycle,997
 dtof_top,bench_same_bin_events_per_kcycle,1018
-dtof_top,cell_area_um2,317094
+dtof_top,cell_area_um2,313504
 dtof_top,core_area_um2,4.61468e+06
 dtof_top,die_area_um2,4.70677e+06
 dtof_top,excepted_endpoints,8
 dtof_top,exceptions,6
-dtof_top,hold_slack_ns,0.030776
+dtof_top,hold_slack_ns,0.030191
 dtof_top,max_delays_ns,12
 dtof_top,period_ns,12
-dtof_top,power_mw,66.5829
-dtof_top,setup_slack_ns,0.152154
+dtof_top,power_mw,66.3921
+dtof_top,setup_slack_ns,0.210211
 dtof_top,synth_cells,14481
 dtof_top,timed_endpoints,26622
-dtof_top,wire_length_um,2.26956e+06
+dtof_top,wire_length_um,2.22005e+06
