@@ -1393,6 +1393,92 @@ proc ::eco::own_port_leaf {inst mean leaves} {
     return 1
 }
 
+# SRAM clock pins on the routed tree
+# The tree stage hangs each SRAM clock pin from the input net of a nearby
+# buffer that drives registers, which can be a buffer two levels above the
+# leaves: in top-37 u_bank3/u_sram/clk1 came 0.64 ns before the earliest
+# flip-flop at ss and set the early end of the register spread (1.305 ns
+# against 0.664 ns for the flip-flops alone). A pin that comes before the
+# earliest flip-flop or after the latest has its buffer moved, beside the
+# leaves, to the input net of a leaf buffer of the free clock within 300 um
+# whose driver's output arrival, plus the buffer's own stage, lands nearest
+# the flip-flops' median. On top-37's database the first version, which
+# took any clock net, moved two buffers onto leaf output nets, where they
+# came 0.4 ns later than foreseen. Returns the number of pins still outside.
+proc ::eco::sram_clocks {apply} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set arrivals {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[string match sky130_fd_sc_hd__* [get_name [[$pin instance] cell]]]} {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    if {[llength $arrivals] == 0} {
+        return 0
+    }
+    set arrivals [lsort -real $arrivals]
+    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    set earliest [lindex $arrivals 0]
+    set latest [lindex $arrivals end]
+
+    set off 0
+    foreach inst [$block getInsts] {
+        if {![string match sky130_sram_* [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+            set arrival [pin_arrival $inst [[$iterm getMTerm] getName]]
+            if {$arrival >= $earliest && $arrival <= $latest} continue
+            incr off
+            if {!$apply} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set buffer [$driver getInst]
+            set input [$buffer findITerm A]
+            if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+            set stage [expr {$arrival - [pin_arrival $buffer A]}]
+            lassign [::rehang::center $buffer] x y
+            set best NULL
+            set best_error [expr {abs($arrival - $median)}]
+            foreach candidate [$block getNets] {
+                if {[$candidate getSigType] ne "CLOCK" || $candidate eq $net} continue
+                set source [$candidate getFirstOutput]
+                if {$source eq "NULL"} continue
+                set source_inst [$source getInst]
+                if {![regexp {__clk(buf_[0-9]+|dlybuf4s[0-9]+_[0-9]+)$} [[$source_inst getMaster] getName]]} continue
+                if {[::rehang::domain $candidate] ne ""} continue
+                set feeds_leaf 0
+                foreach load [$candidate getITerms] {
+                    if {[$load isInputSignal] && [string match clkbuf_leaf_* [[$load getInst] getName]]} {
+                        set feeds_leaf 1
+                        break
+                    }
+                }
+                if {!$feeds_leaf} continue
+                lassign [::rehang::center $source_inst] sx sy
+                if {(abs($sx - $x) + abs($sy - $y)) / double($dbu) > 300} continue
+                if {[catch {pin_arrival $source_inst [[$source getMTerm] getName]} source_arrival]} continue
+                set error [expr {abs($source_arrival + $stage - $median)}]
+                if {$error < $best_error - 0.05} {
+                    set best $candidate
+                    set best_error $error
+                    set expected [expr {$source_arrival + $stage}]
+                }
+            }
+            if {$best eq "NULL"} continue
+            set from [[$input getNet] getName]
+            $input disconnect
+            $input connect $best
+            incr off -1
+            utl::info FLW 961 [format "eco: %s/%s at %.3f ns against the flip-flops' median %.3f: its buffer %s from %s to %s, %.3f ns expected" \
+                [$inst getName] [[$iterm getMTerm] getName] $arrival $median [$buffer getName] $from [$best getName] \
+                $expected]
+        }
+    }
+    return $off
+}
+
 # repair_antennas routes the diodes' nets again incrementally. While any
 # gcell of the design is over capacity, it marks every guide of those nets
 # congested, pin access included, and detailed routing then refuses the
@@ -1431,6 +1517,22 @@ proc ::eco::unmark_congested_guides {} {
     }
 }
 
+# The clock's upper nets keep straight guides where the flow gives them
+# (ECO_GUIDES_TCL, the top's trunk_guides.tcl): incremental routing of a
+# touched trunk net in the crowded arm detoured as the first pass had, and
+# in top-36 took the west trunk net to 3.46 times its reach. Guides steer
+# only the nets that detailed routing routes again, so every such net gets
+# them.
+proc ::eco::straight_guides {} {
+    if {![info exists ::env(ECO_GUIDES_TCL)] || $::env(ECO_GUIDES_TCL) eq ""} {
+        return
+    }
+    if {[info commands ::trunk_guides::apply] eq ""} {
+        source $::env(ECO_GUIDES_TCL)
+    }
+    ::trunk_guides::apply $::env(TRUNK_GUIDE_UM)
+}
+
 proc ::eco::round {index} {
     variable setup_margin
     variable hold_margin
@@ -1454,6 +1556,7 @@ proc ::eco::round {index} {
     if {$::eco::rehang_um > 0} {
         ::rehang::registers $::eco::rehang_um
     }
+    sram_clocks 1
     port_skew_repair 1
     lassign [size_drivers] stuck undriven
     split_nets [repeat_nets $stuck] $undriven
@@ -1507,6 +1610,7 @@ proc ::eco::round {index} {
     }
     utl::info FLW 931 "eco round $index: [expr {[llength [$block getInsts]] - [dict size $before]}] instances added, [llength $nets] nets to reroute"
     global_route -end_incremental -allow_congestion
+    straight_guides
     detailed_route {*}$::all_args
     # Antenna repair on the detailed routes takes no ratio margin here: with
     # 30% it found 156 nets where the routes broke the rule on 12, and its
@@ -1515,6 +1619,7 @@ proc ::eco::round {index} {
     while {[check_antennas] && $repairs < 3} {
         repair_antennas
         unmark_congested_guides
+        straight_guides
         detailed_route {*}$::all_args
         incr repairs
     }
@@ -1532,6 +1637,7 @@ utl::info FLW 930 "eco: routed worst setup $setup ns, hold $hold ns, $slews slew
 set idle [llength [::eco::idle_tree_buffers]]
 for {set index 1} {$index <= max($::eco::rounds, $idle ? 1 : 0)} {incr index} {
     set skewed [::eco::port_skew_repair 0]
+    incr skewed [::eco::sram_clocks 0]
     if {$setup >= $::eco::setup_trigger && $hold >= $::eco::hold_trigger && $slews == 0 && $caps == 0 && !$idle
         && $skewed == 0} {
         break

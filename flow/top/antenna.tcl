@@ -12,3 +12,7 @@ repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 ::report_macro_crossings
+
+# clock's upper nets on straight guides (flow/top/trunk_guides.tcl)
+source [file join [file dirname [info script]] trunk_guides.tcl]
+::trunk_guides::apply $::env(TRUNK_GUIDE_UM)

@@ -108,6 +108,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # first pass's remainder in top-10.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antenna.tcl
+# The clock's upper nets from 100 um up get guides of their own on met4 and
+# met5 (flow/top/trunk_guides.tcl). Global routing had taken the trunks
+# through the crowded arm in steps between met3 and met4, 1.44 times their
+# reach before the ECO (top-37) and 3.46 times after it (top-36).
+export TRUNK_GUIDE_UM = 100
 
 # eco
 # The ECO stage times the routed top with both corners extracted by the
@@ -115,6 +120,7 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antenna.tcl
 # extraction read setup 34 ps better and hold 2 ps worse than sign-off
 # (0.171 against 0.137 ns, 0.003 against 0.005 ns), so a round starts below
 # 50 ps of setup or 10 ps of hold, and repairs to 80 and 30 ps.
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/detail_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(COMMON_FLOW)/eco.tcl
 export ECO_SETUP_TRIGGER = 0.05
 export ECO_SETUP_MARGIN = 0.08
@@ -138,4 +144,6 @@ export ECO_PORT_SKEW = 0.4
 # figure for sign-off's 150 ps at tt (its flow SDC). The top's SDC limit
 # of 0.75 ns let four leaves reach 152 to 168 ps at tt in top-34.
 export ECO_CLOCK_PIN_SLEW = 0.21
+# The ECO's reroutes of the clock's upper nets keep the straight guides.
+export ECO_GUIDES_TCL = $(TOP_FLOW)/trunk_guides.tcl
 export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre

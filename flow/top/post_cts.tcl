@@ -379,11 +379,13 @@ global_connect
 
 # SRAM clock pins: each gets a buffer of its own beside it, driven from the
 # net that feeds the nearest leaf buffer of the free clock, so it switches
-# with the registers
+# with the registers. Only the tree builder's leaves count: in top-37 a
+# buffer two levels up that also drives a few registers put one SRAM clock
+# pin 0.64 ns ahead of the earliest flip-flop.
 set block [ord::get_db_block]
 set leaves {}
 foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
     set output [$inst findITerm X]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
     if {[::rehang::domain [$output getNet]] ne ""} continue

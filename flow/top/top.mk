@@ -54,9 +54,10 @@ $(eval $(call top_restart,3_1_place_gp_skip_io.odb,$(TOP_SETTINGS)/placement.mk 
 $(eval $(call top_restart,4_1_cts.odb,$(TOP_SETTINGS)/clock.mk $(TOP_ROOT)/flow/top/pre_cts.tcl \
     $(TOP_ROOT)/flow/top/post_cts.tcl $(TOP_ROOT)/flow/common/post_cts.tcl $(TOP_ROOT)/flow/common/rehang.tcl))
 $(eval $(call top_restart,5_1_grt.odb,$(TOP_SETTINGS)/routing.mk \
-    $(TOP_ROOT)/flow/top/global_route.tcl $(TOP_ROOT)/flow/top/antenna.tcl $(TOP_ROOT)/flow/top/crossings.tcl))
+    $(TOP_ROOT)/flow/top/global_route.tcl $(TOP_ROOT)/flow/top/antenna.tcl $(TOP_ROOT)/flow/top/crossings.tcl \
+    $(TOP_ROOT)/flow/top/trunk_guides.tcl))
 $(eval $(call top_restart,5_2_route.odb,$(TOP_SETTINGS)/eco.mk $(TOP_ROOT)/flow/common/eco.tcl $(TOP_ROOT)/flow/common/extract.tcl \
-    $(TOP_ROOT)/flow/common/rehang.tcl))
+    $(TOP_ROOT)/flow/common/rehang.tcl $(TOP_ROOT)/flow/top/trunk_guides.tcl $(TOP_ROOT)/flow/top/detail_route.tcl))
 
 TOP_SYNTH_STALE := $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil
 TOP_FLOORPLAN_STALE := $(TOP_SYNTH_STALE) $(TOP_RESULTS)/2_1_floorplan.odb
