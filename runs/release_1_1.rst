@@ -512,3 +512,76 @@ OPEN`` on the same data.
 
 ``signoff run --record`` on this build renewed the top's rows of
 runs/signoff.csv, from a clean run this time.
+
+Trials on top-37's databases
+----------------------------
+
+These trials started from top-37's global-routed database (``5_1_grt.odb``)
+or its routed database before the ECO (``5_2_eco.round0.odb``), outside
+the flow, on 6 or 7 threads. None is a run of the committed flow.
+
+Clock trunks. In top-37's routed database before the ECO, the upper clock
+nets ran straighter than in top-36 (worst 1.55 against 3.46), so most of
+top-36's detour came from the ECO's reroutes. Global routing steps them
+between met3 and met4 through the horizontal arm, where met1 and met3 are
+crowded, while met4 and met5 are under 10% used. ``flow/top/
+trunk_guides.tcl`` gives every upper clock net of 100 um or more guides
+of its own: a spine on met5 along the driver's gcell row, a branch on met4
+down each load's column and a via stack at each pin, or the transpose where
+a met4 segment would cross a macro or a segment an obstruction of its
+layer; 54 nets are rebuilt and 11 keep global routing's guides.
+
+- d1: the first version, with two faults. A box of gcells swapped its
+  corners when given them in descending order, so multi-load nets got
+  disconnected guides and detailed routing stopped at once (DRT-0218 on
+  27 nets). Once mended, one net's met5 branches crossed the routing
+  obstruction at the south edge (x 982 to 1,523 um, y 0 to 255 um, every
+  layer), and detailed routing ended with 7 shorts on met1 there.
+- d2: both mended. Detailed routing ended at 0 violations in a number of
+  iterations close to top-37's (27,875 at the first against 28,063). On
+  that database 5 of 106 upper nets lie above 1.3, the long ones all
+  under 1.2 (``clk_west_0_net`` 1.44 in top-37); the rest are short nets,
+  whose pin access is a large share of their length: ``sram_clk_3`` 2.38
+  (8 um), the two bank table clocks' roots 1.42 and 1.35 (158 and 122 um),
+  ``clknet_3_1__leaf_clk_regs`` 1.34 (219 um) and
+  ``clknet_3_6__leaf_clk_regs`` 1.33 (1,092 um, one of the nets that keep
+  global routing's guides).
+- d3: d2 with bands and via stacks one gcell wide on nets shorter than
+  400 um. Detailed routing ended at 0 violations after 22 iterations. 2 of
+  106 upper nets lie above 1.3: the bank 0 table clock's root (122 um
+  reach, 169 um routed, 1.38) and ``clknet_3_6__leaf_clk_regs`` (1.33,
+  global routing's guides); the next is 1.28. This is the committed
+  version.
+- w1: d2's database through five antenna rounds (456, 78, 15, 11 and 7
+  diodes, after which no violation was left) and the ECO. The first ECO round stopped on a fault in a
+  leaf-levelling step tried with it (``invalid command name "NULL"``);
+  that step is not committed.
+
+SRAM clock pins. In top-37 only ``u_bank3/u_sram/clk1`` lies outside the
+flip-flops' band: its buffer hangs from ``clknet_2_2_0_clk_regs``, the
+input of a tree buffer two levels above the leaves, because the tree
+stage took any buffer that drives registers for a leaf.
+
+- w2: the tree stage of top-37's placement with only the tree builder's
+  leaves allowed. ``u_bank3/u_sram/clk1`` then hangs from
+  ``clknet_3_5__leaf_clk_regs``, a leaf's input net, 72 um away; the
+  other nine pins keep their nets.
+- w3: top-37's routed database through the ECO again (``make
+  top-eco-again``) with straight guides for rerouted upper nets and a
+  first ECO step for SRAM clock pins more than 0.25 ns off the flip-flops'
+  median. That step moved two SRAM clock buffers onto leaf output nets,
+  where they came about 0.4 ns later than foreseen, loaded those leaves
+  and moved back and forth for five rounds. Sign-off: 29 checks pass,
+  record included (setup +0.175 ns, hold +0.036 ns, 66.55 mW); clocks
+  fails on one register clock pin at 151.65 ps at tt, the slew pin the
+  ECO left after its fifth round. Clock check: spread 1.141 ns, now set at
+  the late end by ``u_bank1/u_sram/clk1`` (6.982 ns) and by flip-flops of
+  the loaded leaf (6.972 ns); lanes -0.051 to +0.028 ns at ss and +0.001
+  to +0.032 ns at ff; trunks 7 of 117 above 1.3, worst 1.55, since the
+  pre-ECO routes kept global routing's guides.
+
+The committed ECO step moves such a buffer only onto the input net of a
+leaf buffer and only when the pin lies outside the flip-flops' band. On
+top-37's final database (before fill) it chose ``clknet_3_6__leaf_clk_regs``
+for ``u_bank3/u_sram/clk1``, 5.693 ns expected against the flip-flops'
+5.787 ns at the earliest; it has not run through a whole ECO.
