@@ -555,7 +555,17 @@ layer; 54 nets are rebuilt and 11 keep global routing's guides.
 - w1: d2's database through five antenna rounds (456, 78, 15, 11 and 7
   diodes, after which no violation was left) and the ECO. The first ECO round stopped on a fault in a
   leaf-levelling step tried with it (``invalid command name "NULL"``);
-  that step is not committed.
+  that step is not committed. The ECO's extraction of the database as it
+  found it read setup +0.124 ns, hold -0.088 ns and 1,567 slew pins,
+  against top-37's +0.222 ns, +0.008 ns and 1,584, and the port
+  registers' mean clock arrival 6.154 ns against 6.009 ns.
+- w1b: w1's ECO again from its starting database, without that step. Its
+  rounds read setup +0.062 ns and hold -0.071 ns after the first, +0.019
+  ns and +0.026 ns (20 slew pins) after the second, where top-37 held
+  +0.22 ns throughout. It was in its third round, with no verdict, when
+  these records were written. Why the straight guides cost setup (the
+  clock's arrivals moved by 0.15 ns at the port registers) was not
+  established; the next clean run must be judged on it at the ECO stage.
 
 SRAM clock pins. In top-37 only ``u_bank3/u_sram/clk1`` lies outside the
 flip-flops' band: its buffer hangs from ``clknet_2_2_0_clk_regs``, the
