@@ -1194,13 +1194,19 @@ proc ::eco::make_room {changed} {
 }
 
 # Port registers off the mean arrival
-# The port budgets count from the mean clock arrival at the registers behind
-# the functional ports. In top-24, seven head registers of one event slice
-# sat on a leaf 0.3 ns later than their neighbours' and 0.72 ns after the
-# mean. Each such register moves to the nearest leaf buffer whose output
-# arrives near the mean.
+# Sign-off holds the clock pins of the registers behind the functional ports
+# within its limit of the clock's mean arrival, at every corner. It takes
+# a pin's arrival as the midpoint of its early and late latency, derates
+# included, and the mean over every register that is not a macro: the
+# measure of the procedures in the sign-off installation's sdc.tcl, which
+# the SDCs source for their port budgets. The ECO measures with the same
+# procedures, at each corner that it has loaded. Each port register that
+# stands further off than ECO_PORT_SKEW moves to the nearest leaf buffer
+# whose registers arrive near the mean.
+source /opt/signoff/sdc.tcl
+
 proc ::eco::port_registers {} {
-    set skipped {clk rst_n scan_en}
+    set skipped {clk scan_en}
     set inputs {}
     foreach port [all_inputs] {
         set name [get_full_name $port]
@@ -1235,6 +1241,45 @@ proc ::eco::pin_arrival {inst pin_name} {
     return [get_property [get_pins "[$inst getName]/$pin_name"] arrival_max_rise]
 }
 
+# {corner ns}: sign-off's measure of the clock at one pin of an instance
+proc ::eco::clock_at {inst pin_name} {
+    set pin [get_pins "[$inst getName]/$pin_name"]
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $found clk]} {
+        error "no arrival of clk at [$inst getName]/$pin_name"
+    }
+    return [dict map {corner seconds} [dict get $found clk] {expr {$seconds * 1e9}}]
+}
+
+# the largest distance from the mean over the corners, in ns
+proc ::eco::off_mean {times means} {
+    set off 0.0
+    dict for {corner time} $times {
+        set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+    }
+    return $off
+}
+
+# {instance {corner ns}} for every register of clk that is not a macro, and
+# {corner ns}, their mean
+proc ::eco::register_clocks {} {
+    set all [::clock_arrival::latencies [::clock_arrival::macros]]
+    if {![dict exists $all clk]} {
+        utl::error FLW 963 "eco: sign-off's measure finds no register of clk"
+    }
+    set times {}
+    set sums {}
+    dict for {pin corners} [dict get $all clk] {
+        set ns [dict map {corner seconds} $corners {expr {$seconds * 1e9}}]
+        dict set times [[sta::sta_to_db_inst [$pin instance]] getName] $ns
+        dict for {corner time} $ns {
+            dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $time}]
+        }
+    }
+    set count [dict size $times]
+    return [list $times [dict map {corner sum} $sums {expr {$sum / $count}}]]
+}
+
 # returns the number of port registers that still stand off the mean
 proc ::eco::port_skew_repair {apply} {
     variable port_skew
@@ -1247,43 +1292,56 @@ proc ::eco::port_skew_repair {apply} {
     if {[llength $registers] == 0} {
         return 0
     }
-    set arrivals [dict create]
-    set total 0.0
-    foreach inst $registers {
-        set arrival [pin_arrival $inst CLK]
-        dict set arrivals [$inst getName] $arrival
-        set total [expr {$total + $arrival}]
-    }
-    set mean [expr {$total / [llength $registers]}]
+    lassign [register_clocks] times means
     set off {}
+    set worst 0.0
+    set worst_name ""
     foreach inst $registers {
-        if {abs([dict get $arrivals [$inst getName]] - $mean) > $port_skew} {
+        set name [$inst getName]
+        if {![dict exists $times $name]} {
+            utl::error FLW 964 "eco: sign-off's measure has no clock arrival at port register $name"
+        }
+        set distance [off_mean [dict get $times $name] $means]
+        if {$distance > $worst} {
+            set worst $distance
+            set worst_name $name
+        }
+        if {$distance > $port_skew} {
             lappend off $inst
         }
     }
-    utl::info FLW 950 [format "eco: %d port registers, mean clock arrival %.3f ns, %d more than %.2f ns off it" \
-        [llength $registers] $mean [llength $off] $port_skew]
+    set shown [join [lmap {corner mean} $means {format "%s %.3f" $corner $mean}] ", "]
+    utl::info FLW 950 [format "eco: %d port registers against the mean clock arrival (%s ns): worst %.3f ns off (%s), %d more than %.2f ns off" \
+        [llength $registers] $shown $worst $worst_name [llength $off] $port_skew]
     if {!$apply || [llength $off] == 0} {
         return [llength $off]
     }
 
-    # leaf buffers drive registers alone
+    # leaf buffers drive registers alone; a leaf's registers arrive at the
+    # mean of their own arrivals
     set leaves {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
         set driver NULL
         set leaf 1
+        set sums {}
+        set count 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver $iterm
             } elseif {![[[$iterm getInst] getMaster] isSequential]} {
                 set leaf 0
+            } elseif {[dict exists $times [[$iterm getInst] getName]]} {
+                dict for {corner time} [dict get $times [[$iterm getInst] getName]] {
+                    dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $time}]
+                }
+                incr count
             }
         }
-        if {!$leaf || $driver eq "NULL"} continue
+        if {!$leaf || $driver eq "NULL" || $count == 0} continue
         set master [[[$driver getInst] getMaster] getName]
         if {![string match sky130_fd_sc_hd__clkbuf_* $master] && ![string match sky130_fd_sc_hd__buf_* $master]} continue
-        set arrival [pin_arrival [$driver getInst] [[$driver getMTerm] getName]]
+        set arrival [dict map {corner sum} $sums {expr {$sum / $count}}]
         lappend leaves [list $net [::rehang::center [$driver getInst]] $arrival [::rehang::domain $net] [$driver getInst]]
     }
     set moved 0
@@ -1296,8 +1354,8 @@ proc ::eco::port_skew_repair {apply} {
         foreach entry $leaves {
             lassign $entry net center arrival domain
             if {$net eq [$clock getNet] || $domain ne $own_domain} continue
-            # the leaf's own wire adds a little, so aim inside the window
-            if {abs($arrival - $mean) > $port_skew - 0.1} continue
+            # the register's own wire adds a little, so aim inside the window
+            if {[off_mean $arrival $means] > $port_skew - 0.1} continue
             lassign $center lx ly
             set distance [expr {(abs($lx - $x) + abs($ly - $y)) / double($dbu)}]
             if {$distance < $best_distance && $distance <= 300} {
@@ -1306,7 +1364,7 @@ proc ::eco::port_skew_repair {apply} {
             }
         }
         if {$best eq "NULL"} {
-            if {[catch {own_port_leaf $inst $mean $leaves} placed]} {
+            if {[catch {own_port_leaf $inst $means $leaves} placed]} {
                 utl::warn FLW 959 "eco: no own leaf for [$inst getName]: $placed"
             } elseif {$placed} {
                 incr moved
@@ -1318,8 +1376,8 @@ proc ::eco::port_skew_repair {apply} {
         set from [[$clock getNet] getName]
         $clock disconnect
         $clock connect $best
-        utl::info FLW 952 [format "eco: port register %s (%.3f ns) from %s to %s, %.0f um away" \
-            [$inst getName] [dict get $arrivals [$inst getName]] $from [$best getName] $best_distance]
+        utl::info FLW 952 [format "eco: port register %s (%.3f ns off the mean) from %s to %s, %.0f um away" \
+            [$inst getName] [off_mean [dict get $times [$inst getName]] $means] $from [$best getName] $best_distance]
         incr moved
     }
     return [expr {[llength $off] - $moved}]
@@ -1327,11 +1385,10 @@ proc ::eco::port_skew_repair {apply} {
 
 # A port register with no leaf near the mean within reach gets a clkbuf_4
 # of its own, beside the driver of a clock net of its own domain whose
-# output arrival, plus a leaf stage, lands nearest the mean. In top-36 the
-# reset synchroniser sat 0.77 ns late on a delay cell at the end of a slow
-# branch net, and no leaf within 300 um came near the mean. The leaf stage
-# is the median of the free leaves' own delays.
-proc ::eco::own_port_leaf {inst mean leaves} {
+# arrival, plus a leaf stage, lands nearest the mean at every corner. The
+# leaf stage, at each corner, is the median over the free clkbuf leaves of
+# their registers' arrival less their input's.
+proc ::eco::own_port_leaf {inst means leaves} {
     variable port_skew
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -1343,12 +1400,17 @@ proc ::eco::own_port_leaf {inst mean leaves} {
     foreach entry $leaves {
         set driver [lindex $entry 4]
         if {![string match sky130_fd_sc_hd__clkbuf_* [[$driver getMaster] getName]]} continue
-        lappend stages [expr {[lindex $entry 2] - [pin_arrival $driver A]}]
+        if {[catch {clock_at $driver A} input]} continue
+        dict for {corner time} [lindex $entry 2] {
+            dict lappend stages $corner [expr {$time - [dict get $input $corner]}]
+        }
     }
-    if {[llength $stages] == 0} {
+    if {[dict size $stages] == 0} {
         return 0
     }
-    set stage [lindex [lsort -real $stages] [expr {[llength $stages] / 2}]]
+    set stage [dict map {corner values} $stages {
+        lindex [lsort -real $values] [expr {[llength $values] / 2}]
+    }]
 
     set best NULL
     set best_error 1e18
@@ -1365,8 +1427,9 @@ proc ::eco::own_port_leaf {inst mean leaves} {
         if {![regexp {__clkbuf_[0-9]+$} [[[$driver getInst] getMaster] getName]]} continue
         lassign [::rehang::center [$driver getInst]] dx dy
         if {(abs($dx - $x) + abs($dy - $y)) / double($dbu) > 300} continue
-        if {[catch {pin_arrival [$driver getInst] X} arrival]} continue
-        set error [expr {abs($arrival + $stage - $mean)}]
+        if {[catch {clock_at [$driver getInst] X} arrival]} continue
+        set expected [dict map {corner time} $arrival {expr {$time + [dict get $stage $corner]}}]
+        set error [off_mean $expected $means]
         if {$error < $best_error} {
             set best $driver
             set best_error $error
@@ -1387,9 +1450,8 @@ proc ::eco::own_port_leaf {inst mean leaves} {
     $clock connect $net
     $buffer setLocation {*}[[$best getInst] getLocation]
     $buffer setPlacementStatus PLACED
-    utl::info FLW 958 [format "eco: port register %s from %s to its own leaf %s on %s, %.3f ns expected against the mean %.3f" \
-        [$inst getName] $from $buffer_name [[$best getNet] getName] \
-        [expr {[pin_arrival [$best getInst] X] + $stage}] $mean]
+    utl::info FLW 958 [format "eco: port register %s from %s to its own leaf %s on %s, %.3f ns off the mean expected" \
+        [$inst getName] $from $buffer_name [[$best getNet] getName] $best_error]
     return 1
 }
 
@@ -1650,6 +1712,12 @@ for {set index 1} {$index <= max($::eco::rounds, $idle ? 1 : 0)} {incr index} {
     lassign [::eco::worst] setup hold slews caps
     utl::info FLW 932 "eco round $index: worst setup $setup ns, hold $hold ns, $slews slew and $caps capacitance violations"
 }
-if {$setup < $::eco::setup_trigger || $hold < $::eco::hold_trigger || $slews > 0 || $caps > 0} {
-    utl::warn FLW 933 "eco: setup $setup ns, hold $hold ns, $slews slew and $caps capacitance violations remain after $::eco::rounds rounds"
+# the port registers and SRAM clock pins as the last round left them
+set skewed [::eco::port_skew_repair 0]
+set srams [::eco::sram_clocks 0]
+if {$setup < $::eco::setup_trigger || $hold < $::eco::hold_trigger || $slews > 0 || $caps > 0 || $skewed > 0} {
+    utl::warn FLW 933 "eco: setup $setup ns, hold $hold ns, $slews slew and $caps capacitance violations and $skewed port registers off the mean remain after $::eco::rounds rounds"
+}
+if {$srams > 0} {
+    utl::warn FLW 966 "eco: $srams SRAM clock pins remain outside the flip-flops' arrivals"
 }

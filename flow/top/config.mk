@@ -136,9 +136,9 @@ export ECO_SLEW_MARGIN = 0.01
 # third round still left 13 slew pins, worst at the input of a buffer that
 # the stage had added, which only a further round can size.
 export ECO_ROUNDS = 5
-# The port registers' clocks are held within 0.4 ns of their mean arrival,
-# 0.1 ns inside the limit of port skew. In top-24 seven registers of one
-# event slice stood 0.72 ns after it at sign-off, behind one late leaf.
+# The port registers' clocks are held within 0.4 ns of the clock's mean
+# arrival at every corner, 0.1 ns inside sign-off's limit of port skew,
+# both measured as sign-off measures them.
 export ECO_PORT_SKEW = 0.4
 # Register clock pins are held to 0.21 ns at the slow corner, the lane's
 # figure for sign-off's 150 ps at tt (its flow SDC). The top's SDC limit
