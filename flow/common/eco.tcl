@@ -1200,28 +1200,35 @@ proc ::eco::make_room {changed} {
 # included, and the mean over every register that is not a macro: the
 # measure of the procedures in the sign-off installation's sdc.tcl, which
 # the SDCs source for their port budgets. The ECO measures with the same
-# procedures, at each corner that it has loaded. Each port register that
-# stands further off than ECO_PORT_SKEW moves to the nearest leaf buffer
-# whose registers arrive near the mean.
+# procedures, at each corner that it has loaded. Port registers are those
+# that an input port other than clk and scan_en reaches at a pin other than
+# an asynchronous reset or set, and those that reach an output port, the
+# scan chains' first and last registers included; so counted, the top has
+# 306 and the lane 253, as at sign-off. Each port register that stands
+# further off than ECO_PORT_SKEW moves to the nearest leaf buffer whose
+# registers arrive near the mean.
 source /opt/signoff/sdc.tcl
 
 proc ::eco::port_registers {} {
     set skipped {clk scan_en}
     set inputs {}
     foreach port [all_inputs] {
-        set name [get_full_name $port]
-        if {$name in $skipped || [string match scan_in* $name]} continue
-        lappend inputs $port
+        if {[get_full_name $port] ni $skipped} {
+            lappend inputs $port
+        }
     }
-    set outputs {}
-    foreach port [all_outputs] {
-        if {[string match scan_out* [get_full_name $port]]} continue
-        lappend outputs $port
-    }
+    set outputs [all_outputs]
     set block [ord::get_db_block]
     set registers [dict create]
-    set cells [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
-        [get_fanin -to $outputs -startpoints_only -only_cells -flat]]
+    # a register that an input reaches only at its asynchronous reset or
+    # set is no port register
+    set cells {}
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+        # an output port that an input reaches has no cell
+        if {[catch {get_property $pin lib_pin_name} lib_pin] || $lib_pin in {RESET_B SET_B}} continue
+        lappend cells [get_cells -of_objects $pin]
+    }
+    lappend cells {*}[get_fanin -to $outputs -startpoints_only -only_cells -flat]
     foreach cell $cells {
         set name [get_full_name $cell]
         set inst [$block findInst $name]
