@@ -595,3 +595,85 @@ leaf buffer and only when the pin lies outside the flip-flops' band. On
 top-37's final database (before fill) it chose ``clknet_3_6__leaf_clk_regs``
 for ``u_bank3/u_sram/clk1``, 5.693 ns expected against the flip-flops'
 5.787 ns at the earliest; it has not run through a whole ECO.
+
+Port skew at 14aebed
+--------------------
+
+``make signoff`` from a clean checkout of 14aebed fails the top's port
+skew, and nothing else that signoff/pending does not list:
+
+::
+
+    dtof_top:clocks:port_skew/func/ss_100C_1v60/clk: 0.50086 ns (at most 0.5),
+        u_crossbar/g_lane[2].u_upd1_buffer/ring[34]$_DFFE_PP_/CLK at 6.307,
+        mean 5.806; 1 of 306 port registers over
+
+The ECO stage holds port registers within ``ECO_PORT_SKEW`` (0.4 ns at the
+top) of the mean, but up to 14aebed it did not judge what sign-off judges:
+
+- its set: it left out the registers that only ``scan_in`` or
+  ``scan_out`` reach. ``ring[34]`` is the first register of scan chain 9
+  (``scan_in[9]`` at its SCD pin); its D comes from ``u_lane2``. The ECO
+  counted 294 port registers on the top where sign-off counts 306;
+- its measure: the late arrival (``arrival_max_rise``, late derate, slow
+  corner) of each port register against the mean of the port registers
+  alone. Sign-off takes the midpoint of early and late latency at each
+  corner, against the mean over every register that is not a macro, as
+  the procedures of its ``sdc.tcl`` do for the port budgets.
+
+Commits 8ae5c1f and 98cd8e5 make the ECO count and measure as sign-off
+does, with those procedures. Dry runs of the new count and measure
+(``port_skew_repair`` without moves) on the databases of top-38, below:
+
+==============================  ==============================  ====================================
+database                        ECO, 98cd8e5                    sign-off
+==============================  ==============================  ====================================
+lane, routed, before its ECO    253 port registers; mean 2.960  ``signoff run --only clocks`` on the
+rounds (``5_2_eco.round0``),    ns slow, 1.061 ns fast; worst   lane's final database: 253 port
+the ECO's own extraction        ``u_controller/calibrate_q``    registers; mean 2.96 ns ss, 1.062 ns
+                                0.234 ns off                    ff; worst ``calibrate_q`` 0.23381 ns
+top, global routing             306 port registers; mean 5.423  not run (no routed top yet)
+(``5_1_grt``), placement        ns slow, 2.012 ns fast; worst
+estimates                       0.250 ns off
+==============================  ==============================  ====================================
+
+The lane's ECO rounds added only eight hold delay cells, so the two lane
+columns are close but not the same database. With the new set the lane
+still has no port register beyond its 0.25 ns, so its ECO moves none, and
+the lane of a run at 98cd8e5 is the lane of 14aebed (top-39 below).
+
+top-38
+------
+
+top-38 is ``make signoff`` from a clean checkout of 14aebed with ``build/``
+empty, on 8 threads. Its ECO stage had not started when the ECO of
+98cd8e5 was copied into its checkout, so that stage sources 98cd8e5's
+``eco.tcl``; every other input is that of 98cd8e5 too (8ae5c1f and
+98cd8e5 change only ``eco.tcl``, comments in ``flow/top/config.mk`` and
+the README).
+
+- lane (lane-11): routed and written as lane-10; ``signoff run --only
+  clocks`` on it passes (figures in the table above; clock pin slew 123.63
+  ps at tt).
+- top: the first detailed routing pass reached one violation at its 23rd
+  iteration and held it for more than 20 iterations of about 5 minutes
+  each: a met4 short at (1175.4, 907.3) um, in the cross, between
+  ``clknet_1_0_0_accumulate_clk`` and ``delaynet_16_clk``, both upper clock
+  nets on straight guides of their own (``flow/top/trunk_guides.tcl``),
+  and at some iterations one between ``delaynet_16_clk`` and ``VDD``.
+  Trial d3, with the same guides on top-37's global routes, ended this
+  pass at 0 violations after 22 iterations; why top-38's routes hold the
+  short was not established.
+
+top-39
+------
+
+top-39 is ``make signoff`` from a clean checkout of 98cd8e5 with
+``build/`` empty, on 8 threads pinned to 7 cores beside top-38. Its
+lane's ECO counted 253 port registers and read them, before its first
+round and after its last, at a mean of 2.960 and 2.959 ns slow and 1.061
+ns fast, worst ``u_controller/calibrate_q`` 0.234 ns off, and moved none.
+The lane's three timing views came out byte for byte equal to top-38's,
+so the top starts from the same lane as at 14aebed. The top was in
+placement when these records were written.
+
