@@ -675,5 +675,5 @@ round and after its last, at a mean of 2.960 and 2.959 ns slow and 1.061
 ns fast, worst ``u_controller/calibrate_q`` 0.234 ns off, and moved none.
 The lane's three timing views came out byte for byte equal to top-38's,
 so the top starts from the same lane as at 14aebed. The top was in
-placement when these records were written.
+synthesis when these records were written.
 
