@@ -121,6 +121,14 @@ export TRUNK_GUIDE_UM = 100
 # (0.171 against 0.137 ns, 0.003 against 0.005 ns), so a round starts below
 # 50 ps of setup or 10 ps of hold, and repairs to 80 and 30 ps.
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/detail_route.tcl
+# Detailed routing stops after 40 iterations instead of 64. In run top-38
+# the first pass held one met4 short between two clock nets from iteration
+# 23 on, with the same routes (wire length 2,220,394 um from iteration 20),
+# while its stubborn-tile iterations grew to 20, 21 and 67 minutes (43rd,
+# 46th, 53rd); it had not ended after 4 hours. A pass that ends with a
+# violation leaves it to the antenna and ECO passes that route again, and
+# sign-off's DRC judges the result.
+export DETAILED_ROUTE_END_ITERATION = 40
 export POST_DETAIL_ROUTE_TCL = $(COMMON_FLOW)/eco.tcl
 export ECO_SETUP_TRIGGER = 0.05
 export ECO_SETUP_MARGIN = 0.08
