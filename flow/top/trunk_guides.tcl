@@ -10,6 +10,17 @@
 # obstruction of its layer, the spine runs on met4 along the driver's
 # column and the branches on met5 instead; where both would, the net keeps
 # global routing's guides.
+# met5 holds one or two tracks per gcell row between its power straps,
+# which lie 13.6 um apart, so each row spine takes a met5 track of its
+# own: the one nearest the driver, within three rows of the driver's, that
+# clears the straps and the spines before it at the net's spacing (3.2 um
+# under the clock's non-default rule, 1.6 um otherwise), in a row with
+# more such tracks than other nets' met5 guides there. Its guides run
+# along that track's row, with a branch from the driver down to it. In run
+# top-38 three spines from drivers side by side shared one row with two
+# tracks: the third net, delaynet_16_clk, under the non-default rule,
+# detoured on met3 and met4 and held a met4 short with
+# clknet_1_0_0_accumulate_clk through 40 detailed routing iterations.
 
 namespace eval ::trunk_guides {}
 
@@ -92,6 +103,123 @@ proc ::trunk_guides::crosses {layer box} {
     return 0
 }
 
+# met5's track positions and what blocks them: power straps and routing
+# obstructions, as {yMin yMax xMin xMax}
+proc ::trunk_guides::met5_setup {block tech upper} {
+    variable tracks
+    variable straps
+    variable width
+    variable ys
+    variable taken {}
+    variable signals [dict create]
+    set met5 [$tech findLayer met5]
+    set width [$met5 getWidth]
+    set tracks [[$block findTrackGrid $met5] getGridY]
+    set straps {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [$wire getTechLayer] ne $met5} continue
+                lappend straps [list [$wire yMin] [$wire yMax] [$wire xMin] [$wire xMax]]
+            }
+        }
+    }
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box getTechLayer] eq $met5} {
+            lappend straps [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+        }
+    }
+    # each met5 guide of another net takes a track in each of its rows
+    foreach net [$block getNets] {
+        if {[dict exists $upper [$net getName]]} continue
+        foreach guide [$net getGuides] {
+            if {[$guide getLayer] ne $met5} continue
+            set box [$guide getBox]
+            set first [index $ys [$box yMin]]
+            set last [index $ys [expr {[$box yMax] - 1}]]
+            for {set row $first} {$row <= $last} {incr row} {
+                dict lappend signals $row [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+}
+
+# a net's met5 spacing: its non-default rule's, or the layer's
+proc ::trunk_guides::met5_spacing {net tech} {
+    set met5 [$tech findLayer met5]
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        set layer_rule [$rule getLayerRule $met5]
+        if {$layer_rule ne "NULL"} {
+            return [$layer_rule getSpacing]
+        }
+    }
+    return [$met5 getSpacing]
+}
+
+# whether a met5 wire on track y over x0..x1 clears the straps and the
+# spines taken before it, at spacing s
+proc ::trunk_guides::track_free {y s x0 x1} {
+    variable straps
+    variable taken
+    variable width
+    set low [expr {$y - $width / 2 - $s}]
+    set high [expr {$y + $width / 2 + $s}]
+    foreach strap $straps {
+        lassign $strap y0 y1 sx0 sx1
+        if {$sx0 < $x1 && $sx1 > $x0 && $y0 < $high && $y1 > $low} {
+            return 0
+        }
+    }
+    foreach spine $taken {
+        lassign $spine ty ts tx0 tx1
+        if {$tx0 < $x1 && $tx1 > $x0 && abs($ty - $y) < $width + max($s, $ts)} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# the free met5 track nearest y0 within three gcell rows of row r, as
+# {track row}; {} when there is none. A row's free tracks must outnumber
+# the other nets' met5 guides over the same columns.
+proc ::trunk_guides::pick_track {r y0 s x0 x1} {
+    variable tracks
+    variable ys
+    variable die
+    variable signals
+    foreach offset {0 1 -1 2 -2 3 -3} {
+        set row [expr {$r + $offset}]
+        if {$row < 0 || $row >= [llength $ys]} continue
+        set low [lindex $ys $row]
+        set high [expr {$row + 1 < [llength $ys] ? [lindex $ys [expr {$row + 1}]] : [$die yMax]}]
+        set others 0
+        if {[dict exists $signals $row]} {
+            foreach span [dict get $signals $row] {
+                lassign $span sx0 sx1
+                if {$sx0 < $x1 && $sx1 > $x0} {
+                    incr others
+                }
+            }
+        }
+        set found {}
+        set free 0
+        foreach y $tracks {
+            if {$y < $low || $y >= $high || ![track_free $y $s $x0 $x1]} continue
+            incr free
+            if {$found eq "" || abs($y - $y0) < abs($found - $y0)} {
+                set found $y
+            }
+        }
+        if {$free > $others} {
+            return [list $found $row]
+        }
+    }
+    return {}
+}
+
 proc ::trunk_guides::guide {net layer via box} {
     variable tech
     odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $box 0
@@ -127,11 +255,18 @@ proc ::trunk_guides::apply {min_um {names ""} {wide_um 400}} {
         }
     }
 
+    set nets [upper_nets $min_um]
+    set upper [dict create]
+    foreach entry $nets {
+        dict set upper [[lindex $entry 0] getName] 1
+    }
+    met5_setup $block $tech $upper
     set rebuilt {}
     set kept {}
-    foreach entry [upper_nets $min_um] {
+    set moved {}
+    set crowded {}
+    foreach entry $nets {
         lassign $entry net driver loads reach
-        if {$names ne "" && [$net getName] ni $names} continue
         set half [expr {$reach < $wide_um ? 0 : 1}]
         lassign [$driver getAvgXY] ok x y
         set dc [index $xs $x]
@@ -148,31 +283,47 @@ proc ::trunk_guides::apply {min_um {names ""} {wide_um 400}} {
         foreach orientation {row column} {
             set spine_low [expr {$orientation eq "row" ? $dc : $dr}]
             set spine_high $spine_low
-            set branches {}
-            set clear 1
             foreach pin [lrange $pins 1 end] {
                 lassign $pin c r
+                set along [expr {$orientation eq "row" ? $c : $r}]
+                set spine_low [expr {min($spine_low, $along)}]
+                set spine_high [expr {max($spine_high, $along)}]
+            }
+            # the row spine's row: that of its met5 track, or the driver's
+            # when no track is free
+            set sr $dr
+            set track {}
+            if {$orientation eq "row"} {
+                set x0 [lindex $xs $spine_low]
+                set x1 [expr {$spine_high + 1 < [llength $xs] ? [lindex $xs [expr {$spine_high + 1}]] : [$die xMax]}]
+                set track [pick_track $dr $y [met5_spacing $net $tech] $x0 $x1]
+                if {$track ne ""} {
+                    set sr [lindex $track 1]
+                }
+            }
+            set branches {}
+            set clear 1
+            foreach pin [expr {$orientation eq "row" && $sr != $dr ? $pins : [lrange $pins 1 end]}] {
+                lassign $pin c r
                 if {$orientation eq "row"} {
-                    set spine_low [expr {min($spine_low, $c)}]
-                    set spine_high [expr {max($spine_high, $c)}]
-                    set branch [box [expr {$c - $half}] $dr [expr {$c + $half}] $r]
-                    set line [box $c [expr {min($dr, $r) + 2}] $c [expr {max($dr, $r) - 2}]]
+                    set branch [box [expr {$c - $half}] $sr [expr {$c + $half}] $r]
+                    set line [box $c [expr {min($sr, $r) + 2}] $c [expr {max($sr, $r) - 2}]]
                     set layer met4
+                    set span [expr {abs($r - $sr)}]
                 } else {
-                    set spine_low [expr {min($spine_low, $r)}]
-                    set spine_high [expr {max($spine_high, $r)}]
                     set branch [box $dc [expr {$r - $half}] $c [expr {$r + $half}]]
                     set line [box [expr {min($dc, $c) + 2}] $r [expr {max($dc, $c) - 2}] $r]
                     set layer met5
+                    set span [expr {abs($r - $dr) + abs($c - $dc)}]
                 }
                 lappend branches $branch
-                if {abs($r - $dr) + abs($c - $dc) > 4 && [crosses $layer $line]} {
+                if {$span > 4 && [crosses $layer $line]} {
                     set clear 0
                 }
             }
             if {$orientation eq "row"} {
-                set spine [box $spine_low [expr {$dr - $half}] $spine_high [expr {$dr + $half}]]
-                set line [box [expr {$spine_low + 2}] $dr [expr {$spine_high - 2}] $dr]
+                set spine [box $spine_low [expr {$sr - $half}] $spine_high [expr {$sr + $half}]]
+                set line [box [expr {$spine_low + 2}] $sr [expr {$spine_high - 2}] $sr]
                 set layer met5
             } else {
                 set spine [box [expr {$dc - $half}] $spine_low [expr {$dc + $half}] $spine_high]
@@ -184,9 +335,23 @@ proc ::trunk_guides::apply {min_um {names ""} {wide_um 400}} {
             }
             if {$clear} {
                 set plan [list $orientation $spine $branches]
+                if {$orientation eq "row"} {
+                    if {$track eq ""} {
+                        lappend crowded [$net getName]
+                    } else {
+                        variable taken
+                        lappend taken [list [lindex $track 0] [met5_spacing $net $tech] $x0 $x1]
+                    }
+                    if {$sr != $dr} {
+                        lappend moved [$net getName]
+                    }
+                }
                 break
             }
         }
+        # every net takes its track, so that a call for named nets plans
+        # as a call for all does
+        if {$names ne "" && [$net getName] ni $names} continue
         if {$plan eq ""} {
             lappend kept [$net getName]
             continue
@@ -215,5 +380,9 @@ proc ::trunk_guides::apply {min_um {names ""} {wide_um 400}} {
         lappend rebuilt [$net getName]
     }
     utl::info FLW 965 "trunk guides: [llength $rebuilt] clock nets rebuilt on met4 and met5, [llength $kept] kept as routed: $kept"
+    utl::info FLW 967 "trunk guides: [llength $moved] row spines off their driver's row: $moved"
+    if {$crowded ne ""} {
+        utl::warn FLW 968 "trunk guides: [llength $crowded] row spines found no free met5 track within three rows and keep their driver's row: $crowded"
+    }
     return $rebuilt
 }
