@@ -16,11 +16,14 @@
 # clears the straps and the spines before it at the net's spacing (3.2 um
 # under the clock's non-default rule, 1.6 um otherwise), in a row with
 # more such tracks than other nets' met5 guides there. Its guides run
-# along that track's row, with a branch from the driver down to it. In run
-# top-38 three spines from drivers side by side shared one row with two
-# tracks: the third net, delaynet_16_clk, under the non-default rule,
-# detoured on met3 and met4 and held a met4 short with
-# clknet_1_0_0_accumulate_clk through 40 detailed routing iterations.
+# along that track's row, with a branch from the driver down to it; a net
+# that finds no such track keeps global routing's guides, whose routes
+# global routing fitted to the layers' capacity (their met5 segments are
+# not counted against the spines). In run top-38 three spines from drivers
+# side by side shared one row with two tracks: the third net,
+# delaynet_16_clk, under the non-default rule, detoured on met3 and met4
+# and held a met4 short with clknet_1_0_0_accumulate_clk from the 23rd
+# detailed routing iteration on.
 
 namespace eval ::trunk_guides {}
 
@@ -184,8 +187,11 @@ proc ::trunk_guides::track_free {y s x0 x1} {
 
 # the free met5 track nearest y0 within three gcell rows of row r, as
 # {track row}; {} when there is none. A row's free tracks must outnumber
-# the other nets' met5 guides over the same columns.
-proc ::trunk_guides::pick_track {r y0 s x0 x1} {
+# the other nets' met5 guides over the same columns, and no met4 branch
+# from a pin to the row may cross a macro that its branch to row r does
+# not: the driver's branch of a spine moved one row up ran into bank 0's
+# SRAM in trial top-41.
+proc ::trunk_guides::pick_track {r y0 s x0 x1 pins} {
     variable tracks
     variable ys
     variable die
@@ -193,6 +199,15 @@ proc ::trunk_guides::pick_track {r y0 s x0 x1} {
     foreach offset {0 1 -1 2 -2 3 -3} {
         set row [expr {$r + $offset}]
         if {$row < 0 || $row >= [llength $ys]} continue
+        set blocked 0
+        foreach pin $pins {
+            lassign $pin c pr
+            if {[crosses met4 [box $c $row $c $pr]] && ![crosses met4 [box $c $r $c $pr]]} {
+                set blocked 1
+                break
+            }
+        }
+        if {$blocked} continue
         set low [lindex $ys $row]
         set high [expr {$row + 1 < [llength $ys] ? [lindex $ys [expr {$row + 1}]] : [$die yMax]}]
         set others 0
@@ -296,10 +311,12 @@ proc ::trunk_guides::apply {min_um {names ""} {wide_um 400}} {
             if {$orientation eq "row"} {
                 set x0 [lindex $xs $spine_low]
                 set x1 [expr {$spine_high + 1 < [llength $xs] ? [lindex $xs [expr {$spine_high + 1}]] : [$die xMax]}]
-                set track [pick_track $dr $y [met5_spacing $net $tech] $x0 $x1]
-                if {$track ne ""} {
-                    set sr [lindex $track 1]
+                set track [pick_track $dr $y [met5_spacing $net $tech] $x0 $x1 $pins]
+                if {$track eq ""} {
+                    lappend crowded [$net getName]
+                    break
                 }
+                set sr [lindex $track 1]
             }
             set branches {}
             set clear 1
@@ -336,12 +353,8 @@ proc ::trunk_guides::apply {min_um {names ""} {wide_um 400}} {
             if {$clear} {
                 set plan [list $orientation $spine $branches]
                 if {$orientation eq "row"} {
-                    if {$track eq ""} {
-                        lappend crowded [$net getName]
-                    } else {
-                        variable taken
-                        lappend taken [list [lindex $track 0] [met5_spacing $net $tech] $x0 $x1]
-                    }
+                    variable taken
+                    lappend taken [list [lindex $track 0] [met5_spacing $net $tech] $x0 $x1]
                     if {$sr != $dr} {
                         lappend moved [$net getName]
                     }
@@ -382,7 +395,7 @@ proc ::trunk_guides::apply {min_um {names ""} {wide_um 400}} {
     utl::info FLW 965 "trunk guides: [llength $rebuilt] clock nets rebuilt on met4 and met5, [llength $kept] kept as routed: $kept"
     utl::info FLW 967 "trunk guides: [llength $moved] row spines off their driver's row: $moved"
     if {$crowded ne ""} {
-        utl::warn FLW 968 "trunk guides: [llength $crowded] row spines found no free met5 track within three rows and keep their driver's row: $crowded"
+        utl::warn FLW 968 "trunk guides: [llength $crowded] nets found no free met5 track within three rows and keep global routing's guides: $crowded"
     }
     return $rebuilt
 }
