@@ -207,15 +207,34 @@ lane-11  lane    GDS; sign-off's     5bc3c98        -         -          -      
                  PASS (port skew
                  0.234 ns)
 top-38   top     make signoff at     5bc3c98        -         -          -           -          1 (first    4,706,769
-                 14aebed with                                                        pass, 45th
-                 98cd8e5's ECO;                                                      iteration)
+                 14aebed with                                                                   pass, 60th
+                 98cd8e5's ECO;                                                                 iteration)
                  stopped in the
                  first detailed
                  routing pass
-top-39   top     make signoff at     5bc3c98        -         -          -           -          -           4,706,769
-                 98cd8e5; stopped
-                 before the top's
+top-39   top     make signoff at     5bc3c98        -         -          -           -          253 (first  4,706,769
+                 98cd8e5; stopped                                                               pass, 8th
+                 in the first                                                                   iteration)
                  detailed routing
+                 pass
+top-40   top     make signoff at     5bc3c98        -         -          -           -          1 (first    4,706,769
+                 845c87f from                                                                   pass, 40th
+                 top-39's global                                                                iteration)
+                 routing; stopped
+                 in the first
+                 antenna reroute
+top-41   top     make signoff at     5bc3c98        -         -          -           -          9 (first    4,706,769
+                 c3fc1ca from                                                                   pass, 40th
+                 top-39's clock                                                                 iteration)
+                 tree; stopped in
+                 the first antenna
+                 reroute
+top-42   top     make signoff at     5bc3c98        +0.237    -          -0.097      -          0 (every    4,706,769
+                 29bf19e from                       (ECO's               (ECO's                 pass to
+                 top-39's clock                     extrac-              extrac-                the ECO)
+                 tree; stopped in                   tion,                tion,
+                 the ECO's first                    before               before
+                 round                              rounds)              rounds)
 =======  ======  ==================  =============  ========  =========  ==========  =========  ==========  ==============
 
 (*) lane-1 ran on the lane RTL as it stood just before that commit; lane-2
@@ -223,7 +242,7 @@ on the committed RTL.
 
 Records: lane-1 to lane-5 in lane.rst, top-1 to top-28 in top.rst, top-29,
 top-30, lane-6 and lane-7 in clock_1_1.rst, lane-8, lane-9, top-31 and
-top-32 to top-39, lane-10, lane-11 and the trials drt1, grtest and e2 to e7 in release_1_1.rst. Release 1.0's baseline figures are in baseline_1_0.rst, its
+top-32 to top-42, lane-10, lane-11 and the trials drt1, grtest, e2 to e7 and drt22 in release_1_1.rst. Release 1.0's baseline figures are in baseline_1_0.rst, its
 SRAM read margins in sram_read_1_0.rst and the calibration-frame power in
 power_calibration.rst. Pictures:
 lane_place.png (lane-3, placed), lane_final.png (lane-4, routed metals),

@@ -662,8 +662,11 @@ the README).
   nets on straight guides of their own (``flow/top/trunk_guides.tcl``),
   and at some iterations one between ``delaynet_16_clk`` and ``VDD``.
   Trial d3, with the same guides on top-37's global routes, ended this
-  pass at 0 violations after 22 iterations; why top-38's routes hold the
-  short was not established.
+  pass at 0 violations after 22 iterations. The cause of the short is in
+  "Detailed routing stall" below. It was stopped at its 60th iteration,
+  after 4 h 13 min in this pass; its stubborn-tile iterations had grown
+  to 20, 21 and 67 minutes (the 43rd, 46th and 53rd), with the same wire
+  length, 2,220,394 um, since the 20th.
 
 top-39
 ------
@@ -674,6 +677,100 @@ lane's ECO counted 253 port registers and read them, before its first
 round and after its last, at a mean of 2.960 and 2.959 ns slow and 1.061
 ns fast, worst ``u_controller/calibrate_q`` 0.234 ns off, and moved none.
 The lane's three timing views came out byte for byte equal to top-38's,
-so the top starts from the same lane as at 14aebed. The top was in
-synthesis when these records were written.
+so the top starts from the same lane as at 14aebed. The top's first
+detailed routing pass repeated top-38's counts of violations iteration by
+iteration (27,771, 14,428, 13,473, ... 253 at the 8th); it was stopped at
+its 9th iteration. Its saved stages up to global routing are the starting
+point of top-40 to top-42.
+
+Detailed routing stall
+----------------------
+
+A 22-iteration detailed route of top-39's global-routed database (trial
+drt22, 8 threads) ended at the same single violation as top-38, and its
+routes show the cause:
+
+- three nets ran along one gcell row (y 897.0 to 903.9 um) from x about
+  1,035 um eastward: the trunk nets ``clk_registers_net`` and
+  ``delaynet_16_clk``, whose straight guides put their met5 spines on
+  their drivers' row, and ``net10388``, a repeater net that global
+  routing had put on met5 there;
+- between the power straps at y 894.08 to 895.68 um (VSS) and 907.68 to
+  909.28 um (VDD), met5 holds two tracks, at 899.3 and 902.7 um, and the
+  first two nets took them;
+- ``delaynet_16_clk``, under the clock's non-default rule (met5 spacing
+  3.2 um), found no track, ran on met3 from its driver to x 1,172.5 um
+  and climbed through met4 beside the end of a VDD met4 strap at y 906.0
+  um, where ``clknet_1_0_0_accumulate_clk`` jogs on met4 at y 907.46 um:
+  the short.
+
+Three changes followed; each is a commit of the flow.
+
+- 845c87f: detailed routing ends at its 40th iteration instead of the
+  64th (``DETAILED_ROUTE_END_ITERATION`` in the ECO section of the top's
+  configuration), since top-38's pass changed nothing from its 20th on.
+- c3fc1ca: each met5 row spine takes a met5 track of its own, the one
+  nearest its driver within three rows of the driver's that clears the
+  straps and the earlier spines at the net's spacing, in a row with more
+  such tracks than other nets' met5 guides over the same columns; the
+  guides follow that row, with a branch from the driver.
+- 29bf19e: a row is refused where a met4 branch to it would cross a macro
+  that the branch to the driver's row does not, and a net with no free
+  track keeps global routing's guides.
+
+top-40
+------
+
+top-40 is ``make signoff`` from a clean checkout of 845c87f, on 8
+threads, with ``build/`` a copy of top-39's. 845c87f changes only the ECO
+section of the top's configuration, so the flow reused top-39's lane and
+the top's stages up to global routing (it rebuilt only the lane's merged
+GDS) and restarted at detailed routing. The first pass ended at its 40th
+iteration with the same met4 short. The first antenna repair's reroute
+still held it at its 5th iteration (133 violations), so the run was
+stopped: the cap alone does not clear the short.
+
+top-41
+------
+
+top-41 is ``make signoff`` from a clean checkout of c3fc1ca, on 8 threads,
+with ``build/`` a copy of top-39's; the flow restarted at global routing.
+The guides moved 17 of 57 row spines off their drivers' rows and left 15
+on them for want of a free track. The first detailed routing pass ended
+at its 40th iteration with 9 violations, all on ``delaynet_16_clk``: its
+spine had moved one row up, over bank 0's SRAM, whose lower edge lies at
+y 907.4 um, and its driver's met4 branch ran into the SRAM's obstruction
+(6 shorts with ``u_bank0/u_sram``, 3 with VDD on met4 and met5). It was
+stopped in the first antenna repair's reroute.
+
+top-42
+------
+
+top-42 is ``make signoff`` from a clean checkout of 29bf19e, on 8 threads
+(pinned to 15 cores, later to 8), with ``build/`` a copy of top-39's; the
+flow restarted at global routing.
+
+- Guides: 39 of 65 upper clock nets got straight guides, 14 of their
+  spines off the driver's row; 21 nets found no free met5 track and kept
+  global routing's guides (FLW-0968), among them ``clk_registers_net``,
+  ``delaynet_15_clk``, ``delaynet_16_clk`` and
+  ``clknet_1_0_0_accumulate_clk``. Global routing set aside the
+  non-default rule of the same 7 clock nets as in top-38, among them
+  ``delaynet_16_clk`` (GRT-0273); the nets keep the rule in the database
+  (trial drt22's routed DEF lists ``CTS_NDR_0`` on ``delaynet_16_clk``).
+- Detailed routing: the first pass ended at 0 violations at its 21st
+  iteration (2,218,995 um). Five antenna repairs followed (154, 28, 11, 1
+  and 1 nets, 367, 64, 28, 11 and 11 diodes), and each reroute ended at 0
+  violations.
+- ECO stage, on its own extraction of the routed top before any round:
+  setup +0.237 ns, hold -0.097 ns, 1,545 slew and 0 capacitance pins
+  over. Port skew by the new count and measure: 306 port registers, mean
+  clock arrival 5.935 ns slow and 2.174 ns fast, worst 0.279 ns off
+  (``g_stream[2].u_slice/head[14]``), none beyond the ECO's 0.4 ns, so
+  ``ring[34]`` lies within 0.279 ns of the mean in this layout.
+- It was stopped in the ECO's first round, at the 8th iteration of that
+  round's reroute (199 violations, 697 nets rerouted), and has no sign-off
+  verdict. The ECO's rounds may still move clock arrivals: its first round
+  upsized 97 drivers, clock tree buffers among them, and split three leaf
+  nets.
 
